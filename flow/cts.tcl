@@ -480,6 +480,130 @@ for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -placement
 }
 
+# CLOCK PIN SLEW
+# Sign-off holds every clock pin to 60 ps at TT, and the tree is built to
+# meet that at SS on placement estimates, with 5 ps kept for routing. A net
+# over the target gets a buffer next to each group of loads that lies over
+# 25 um from its driver. Without such loads its driver is upsized. The SRAM
+# gates drive 25 fF of macro pin each, over 100 ps from ICGx2.
+set slew_target 55.0
+set slew_reach 25.0
+set larger_cell [dict create \
+  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+  BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
+  ICGx2_ASAP7_75t_L ICGx4_ASAP7_75t_L \
+  ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L \
+  ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L]
+
+proc clock_nets {root} {
+  set nets {}
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[string match BUF* $master]} {
+        set next [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set next [[$inst findITerm GCLK] getNet]
+      } else {
+        continue
+      }
+      if {$next ne "NULL"} {
+        lappend queue $next
+      }
+    }
+  }
+  return $nets
+}
+
+proc pin_slew {iterm} {
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}
+
+proc iterm_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+for {set round 1} {$round <= 4} {incr round} {
+  sta::worst_slack_cmd max
+  set buffered 0
+  set upsized 0
+  set worst_slew 0.0
+  foreach net [concat [clock_nets $core_clk_net] [clock_nets [[$block findBTerm apb_clk] getNet]]] {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set loads {}
+    set slew 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+        set slew [expr {max($slew, [pin_slew $iterm])}]
+      }
+    }
+    set worst_slew [expr {max($worst_slew, $slew)}]
+    if {$slew <= $slew_target} {
+      continue
+    }
+
+    set far {}
+    foreach iterm $loads {
+      if {[distance $driver $iterm] > $slew_reach} {
+        lappend far $iterm
+      }
+    }
+    set far_loads [llength $far]
+    while {[llength $far] > 0} {
+      set seed [lindex $far 0]
+      set group {}
+      set rest {}
+      foreach iterm $far {
+        if {[distance $seed $iterm] <= $slew_reach} {
+          lappend group $iterm
+        } else {
+          lappend rest $iterm
+        }
+      }
+      set far $rest
+      set x 0.0
+      set y 0.0
+      foreach iterm $group {
+        lassign [location [$iterm getInst]] load_x load_y
+        set x [expr {$x + $load_x / [llength $group]}]
+        set y [expr {$y + $load_y / [llength $group]}]
+      }
+      add_buffer -load_pins [exact_pins [lmap iterm $group {iterm_name $iterm}]] \
+        -buffer_cell BUFx12f_ASAP7_75t_L -location [list $x $y] \
+        -buffer_name clk_slew_buffer -net_name clk_slew
+      incr buffered
+    }
+    if {$far_loads == 0} {
+      set driver_inst [$driver getInst]
+      set master [[$driver_inst getMaster] getName]
+      if {[dict exists $larger_cell $master]} {
+        $driver_inst swapMaster [[ord::get_db] findMaster [dict get $larger_cell $master]]
+        incr upsized
+      }
+    }
+  }
+  puts [format "clock slew, round %d: worst %.1f ps at SS, %d buffers added, %d drivers upsized" \
+    $round $worst_slew $buffered $upsized]
+  if {$buffered + $upsized == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
 # CLOCK GROUPS
 proc report_groups {title} {
   global branch tap stage_gates sram_gates

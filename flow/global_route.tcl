@@ -27,7 +27,7 @@ report_tns -max
 # REPAIR ON ROUTED PARASITICS
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 15
 
 global_route -start_incremental
 detailed_placement

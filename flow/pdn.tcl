@@ -53,25 +53,23 @@ close $report
 puts [format "feed lattice: VDD from (%.3f, %.3f) um, %d points" $feed_x $feed_y [llength $feed_points]]
 
 # CORE GRID
-# M1, M2 and M5 follow the platform grid. M6 carries 0.288 um straps every
-# 5 um across the core, and wider straps between them within 50 um of the
-# east and west edges, where the SRAM columns leave M6 alone to carry current
-# east to west. M7 carries 0.544 um straps on the lattice columns and narrower
-# ones between them. The straps between are wider on VSS, whose drop near the
-# east edge is the larger. The grid takes about 11% of the M6 tracks and 19%
-# of the M7 tracks, under the limits of 12% and 20%.
+# M1 and M2 follow the platform rails. M5 carries a 0.216 um stripe of each
+# rail every 2.7 um, twice the platform's density at nearly twice the width,
+# because the drop at placement was set by the path from the rails up to M6
+# as much as by the mesh. M6 carries one strap of each rail every 10 um, the
+# widest that its share allows, with the wider strap on VSS, which has 15
+# feed points to the 24 of VDD. M7 carries 0.544 um straps on the lattice
+# columns and narrower ones between them. The grid takes about 11% of the M6
+# tracks, 19% of the M7 tracks and 21% of the M5 tracks.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 1.134 -pitch 2.7 -offset 0.300
 set m6_offset [expr {fmod($feed_y - $core_y, 10)}]
 set m7_offset [expr {fmod($feed_x - $core_x, 10)}]
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 4.712 -pitch 10 \
-  -offset $m6_offset -starts_with POWER
-add_pdn_stripe -grid core -layer M6 -width 0.416 -pitch 10 -nets VDD \
-  -offset [expr {fmod($m6_offset + 2.5, 10)}]
+add_pdn_stripe -grid core -layer M6 -width 0.416 -pitch 10 -nets VDD -offset $m6_offset
 add_pdn_stripe -grid core -layer M6 -width 0.544 -pitch 10 -nets VSS \
-  -offset [expr {fmod($m6_offset + 7.5, 10)}]
+  -offset [expr {fmod($m6_offset + 5, 10)}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.456 -pitch 10 \
   -offset $m7_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M7 -width 0.16 -pitch 10 -nets VDD \
@@ -90,21 +88,7 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters \
   -orient {R0 MY MX R180} -halo {2 2 2 2}
 add_pdn_connect -grid sram -layers {M4 M5}
 
-# EDGE BANDS
-# pdngen has no x range for a horizontal strap, so the second M6 set is held
-# out of the middle of the core by temporary M6 obstructions on its rows.
-set edge_band 50.0
-set m6 [[ord::get_db_tech] findLayer M6]
-set holds {}
-for {set y [expr {$core_y + fmod($m6_offset + 2.5, 5)}]} {$y < $core_y + $height} {set y [expr {$y + 5}]} {
-  lappend holds [odb::dbObstruction_create $block $m6 \
-    [expr {round(($core_x + $edge_band) * $dbu)}] [expr {round(($y - 0.5) * $dbu)}] \
-    [expr {round(($core_x + $width - $edge_band) * $dbu)}] [expr {round(($y + 0.5) * $dbu)}]]
-}
 pdngen
-foreach hold $holds {
-  odb::dbObstruction_destroy $hold
-}
 
 # FEED POINT CHECK
 # Each feed point must lie on an M6 strap, an M7 strap and a V6 array of its
