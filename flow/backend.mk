@@ -7,16 +7,17 @@ CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 FINAL := $(FLOW_BUILD)/10_final
 
-BACKEND_TARGETS := $(addprefix $(FLOW_BUILD)/,7_cts.odb 8_groute.odb 9_route.odb 10_final.odb 10_final.gds) \
+BACKEND_TARGETS := $(addprefix $(FLOW_BUILD)/,7_cts.odb 8_groute.odb 9_route.odb 9_eco.odb 10_final.odb 10_final.gds) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/gherla_epq_$(corner).lib)
 $(BACKEND_TARGETS): SHELL := /bin/bash
 $(BACKEND_TARGETS): .SHELLFLAGS := -o pipefail -c
 
-.PHONY: cts groute route finish views clock-report stack-check signoff
+.PHONY: cts groute route eco finish views clock-report stack-check signoff
 
 cts: $(FLOW_BUILD)/7_cts.odb
 groute: $(FLOW_BUILD)/8_groute.odb
 route: $(FLOW_BUILD)/9_route.odb
+eco: $(FLOW_BUILD)/9_eco.odb
 finish: $(FINAL).gds
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/gherla_epq_$(corner).lib) $(FINAL).gds
 	cp $(FINAL).gds $(VIEW_DIR)/gherla_epq.gds
@@ -50,12 +51,23 @@ $(FLOW_BUILD)/route.hash: $(FLOW_BUILD)/groute.hash FORCE
 $(FLOW_BUILD)/9_route.odb: $(FLOW_BUILD)/route.hash | $(FLOW_BUILD)/8_groute.odb
 	$(call FLOW_RUN,detail_route,$(FLOW_BUILD)/8_groute.odb)
 
-# FILL, DATABASE, NETLIST AND ABSTRACT
-$(FLOW_BUILD)/finish.hash: $(FLOW_BUILD)/route.hash FORCE
-	@$(STAMP) $@ $(FLOW_BUILD)/route.hash flow/finish.tcl
+# ECO ON THE ROUTED DATABASE
+# The routed wires are extracted in one session and repaired in the next,
+# because extraction drops the router's patches from the database.
+$(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/route.hash FORCE
+	@$(STAMP) $@ $(FLOW_BUILD)/route.hash flow/extract.tcl flow/eco.tcl
 
-$(FINAL).odb: $(FLOW_BUILD)/finish.hash | $(FLOW_BUILD)/9_route.odb
-	$(call FLOW_RUN,finish,$(FLOW_BUILD)/9_route.odb)
+$(FLOW_BUILD)/9_eco.odb: $(FLOW_BUILD)/eco.hash | $(FLOW_BUILD)/9_route.odb
+	FLOW_INPUT=$(FLOW_BUILD)/9_route.odb SPEF_OUTPUT=$(FLOW_BUILD)/9_route.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	openroad -exit -no_init -threads $(NUM_CORES) flow/extract.tcl 2>&1 | tee $(FLOW_BUILD)/logs/extract.log
+	$(call FLOW_RUN,eco,$(FLOW_BUILD)/9_route.odb,ECO_SPEF=$(FLOW_BUILD)/9_route.spef)
+
+# FILL, DATABASE, NETLIST AND ABSTRACT
+$(FLOW_BUILD)/finish.hash: $(FLOW_BUILD)/eco.hash FORCE
+	@$(STAMP) $@ $(FLOW_BUILD)/eco.hash flow/finish.tcl
+
+$(FINAL).odb: $(FLOW_BUILD)/finish.hash | $(FLOW_BUILD)/9_eco.odb
+	$(call FLOW_RUN,finish,$(FLOW_BUILD)/9_eco.odb)
 
 # GDS
 # KLayout resolves the LEF paths of its technology file from the folder of
@@ -96,13 +108,22 @@ stack-check: views
 		--gds $(VIEW_DIR)/gherla_epq.gds --lef $(VIEW_DIR)/gherla_epq.lef
 
 # SIGN-OFF
-# Every check runs, and the target fails if any of them fails.
+# Every check runs, and the target fails unless sign-off passes outright and
+# every project check passes. SIGNOFF OPEN, with its misses on the pending
+# list, still counts as a miss here. SIGNOFF_ARGS passes options such as
+# --record to the sign-off run.
+SIGNOFF_ARGS ?=
+
 signoff: views
 	@status=0; \
-	signoff run signoff/gherla_epq.toml || { echo "MISS signoff"; status=1; }; \
+	signoff run signoff/gherla_epq.toml $(SIGNOFF_ARGS) 2>&1 | tee $(FLOW_BUILD)/logs/signoff.log; \
+	grep -q '^SIGNOFF PASS' $(FLOW_BUILD)/logs/signoff.log || { echo "MISS signoff"; status=1; }; \
 	$(MAKE) --no-print-directory stack-check || { echo "MISS stack-check"; status=1; }; \
 	CHECK_DB=$(FINAL).odb openroad -exit -no_init scripts/track_share.tcl || { echo "MISS track share"; status=1; }; \
 	CHECK_DB=$(FLOW_BUILD)/4_gplace.odb openroad -exit -no_init scripts/check_floorplan.tcl || { echo "MISS floorplan"; status=1; }; \
+	$(MAKE) --no-print-directory check-slvt CHECK_DB=$(FINAL).odb || { echo "MISS slvt"; status=1; }; \
+	$(MAKE) --no-print-directory check-latency || { echo "MISS latency"; status=1; }; \
+	$(MAKE) --no-print-directory four-state || { echo "MISS four-state"; status=1; }; \
 	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(FINAL).odb || { echo "MISS scan-sim"; status=1; }; \
 	$(MAKE) --no-print-directory clock-report || { echo "MISS clock-report"; status=1; }; \
 	exit $$status

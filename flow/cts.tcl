@@ -333,13 +333,13 @@ proc register_times {net} {
 }
 
 # Clock gates come as ICGx1 from the RTL wrappers. Stage gates drive whole
-# trees and SRAM gates one macro pin, so both are upsized to keep the delay
-# through the gate small.
+# trees and SRAM gates 25 fF of macro clock pin, so both are upsized to keep
+# the delay and the slew through the gate small.
 foreach gate $stage_gates {
   $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 }
 foreach gate $sram_gates {
-  $gate swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+  $gate swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
 }
 
 # Stage gates start on their band's register net and SRAM gates on its
@@ -423,6 +423,152 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 
+# CLOCK PIN SLEW
+# Sign-off holds every clock pin to 60 ps at TT. Slews at SS run about 1.5
+# times those at TT in these libraries, so the tree is held to 80 ps at SS on
+# placement estimates. A net over that gets a buffer next to each group of
+# registers that lies over 25 um from its driver. Without such registers its
+# driver is upsized. Buffers, gates and SRAMs far down a trunk or branch net
+# are left alone, since a buffer at their end does not shorten the wire.
+# Distances are taken between pins, since an SRAM's clock pin lies up to
+# 42 um from the macro's centre.
+set slew_target 80.0
+set slew_reach 25.0
+set larger_cell [dict create \
+  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+  BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
+  ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L \
+  ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L]
+
+proc clock_nets {root} {
+  set nets {}
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[string match BUF* $master]} {
+        set next [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set next [[$inst findITerm GCLK] getNet]
+      } else {
+        continue
+      }
+      if {$next ne "NULL"} {
+        lappend queue $next
+      }
+    }
+  }
+  return $nets
+}
+
+proc pin_slew {iterm} {
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}
+
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc pin_distance {first second} {
+  lassign [pin_location $first] x1 y1
+  lassign [pin_location $second] x2 y2
+  expr {abs($x1 - $x2) + abs($y1 - $y2)}
+}
+
+proc iterm_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc repair_clock_slew {title} {
+  global slew_target slew_reach larger_cell core_clk_net block
+  for {set round 1} {$round <= 4} {incr round} {
+    sta::worst_slack_cmd max
+    set buffered 0
+    set upsized 0
+    set worst_slew 0.0
+    foreach net [concat [clock_nets $core_clk_net] [clock_nets [[$block findBTerm apb_clk] getNet]]] {
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set loads {}
+      set slew 0.0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+          set slew [expr {max($slew, [pin_slew $iterm])}]
+        }
+      }
+      set worst_slew [expr {max($worst_slew, $slew)}]
+      if {$slew <= $slew_target} {
+        continue
+      }
+
+      set far {}
+      foreach iterm $loads {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
+          continue
+        }
+        if {[pin_distance $driver $iterm] > $slew_reach} {
+          lappend far $iterm
+        }
+      }
+      if {[llength $far] == 0} {
+        set driver_inst [$driver getInst]
+        set master [[$driver_inst getMaster] getName]
+        if {[dict exists $larger_cell $master]} {
+          $driver_inst swapMaster [[ord::get_db] findMaster [dict get $larger_cell $master]]
+          incr upsized
+        }
+        continue
+      }
+      while {[llength $far] > 0} {
+        set seed [lindex $far 0]
+        set group {}
+        set rest {}
+        foreach iterm $far {
+          if {[pin_distance $seed $iterm] <= $slew_reach} {
+            lappend group $iterm
+          } else {
+            lappend rest $iterm
+          }
+        }
+        set far $rest
+        set x 0.0
+        set y 0.0
+        foreach iterm $group {
+          lassign [pin_location $iterm] load_x load_y
+          set x [expr {$x + $load_x / [llength $group]}]
+          set y [expr {$y + $load_y / [llength $group]}]
+        }
+        add_buffer -load_pins [exact_pins [lmap iterm $group {iterm_name $iterm}]] \
+          -buffer_cell BUFx12f_ASAP7_75t_L -location [list $x $y] \
+          -buffer_name clk_slew_buffer -net_name clk_slew
+        incr buffered
+      }
+    }
+    puts [format "%s, round %d: worst %.1f ps at SS, %d buffers added, %d drivers upsized" \
+      $title $round $worst_slew $buffered $upsized]
+    if {$buffered + $upsized == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+}
+
+repair_clock_slew "clock slew below the stage gates"
+
 # SRAM GATES
 # The SRAM clock pins lead the mean of all registers by 50 ps at SS.
 set sram_lead 50.0
@@ -480,129 +626,7 @@ for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -placement
 }
 
-# CLOCK PIN SLEW
-# Sign-off holds every clock pin to 60 ps at TT, and the tree is built to
-# meet that at SS on placement estimates, with 5 ps kept for routing. A net
-# over the target gets a buffer next to each group of loads that lies over
-# 25 um from its driver. Without such loads its driver is upsized. The SRAM
-# gates drive 25 fF of macro pin each, over 100 ps from ICGx2.
-set slew_target 55.0
-set slew_reach 25.0
-set larger_cell [dict create \
-  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L \
-  BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
-  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
-  ICGx2_ASAP7_75t_L ICGx4_ASAP7_75t_L \
-  ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L \
-  ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L]
-
-proc clock_nets {root} {
-  set nets {}
-  set queue [list $root]
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    lappend nets $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      if {[string match BUF* $master]} {
-        set next [[$inst findITerm Y] getNet]
-      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-        set next [[$inst findITerm GCLK] getNet]
-      } else {
-        continue
-      }
-      if {$next ne "NULL"} {
-        lappend queue $next
-      }
-    }
-  }
-  return $nets
-}
-
-proc pin_slew {iterm} {
-  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
-}
-
-proc iterm_name {iterm} {
-  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-}
-
-for {set round 1} {$round <= 4} {incr round} {
-  sta::worst_slack_cmd max
-  set buffered 0
-  set upsized 0
-  set worst_slew 0.0
-  foreach net [concat [clock_nets $core_clk_net] [clock_nets [[$block findBTerm apb_clk] getNet]]] {
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set loads {}
-    set slew 0.0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-        set slew [expr {max($slew, [pin_slew $iterm])}]
-      }
-    }
-    set worst_slew [expr {max($worst_slew, $slew)}]
-    if {$slew <= $slew_target} {
-      continue
-    }
-
-    set far {}
-    foreach iterm $loads {
-      if {[distance $driver $iterm] > $slew_reach} {
-        lappend far $iterm
-      }
-    }
-    set far_loads [llength $far]
-    while {[llength $far] > 0} {
-      set seed [lindex $far 0]
-      set group {}
-      set rest {}
-      foreach iterm $far {
-        if {[distance $seed $iterm] <= $slew_reach} {
-          lappend group $iterm
-        } else {
-          lappend rest $iterm
-        }
-      }
-      set far $rest
-      set x 0.0
-      set y 0.0
-      foreach iterm $group {
-        lassign [location [$iterm getInst]] load_x load_y
-        set x [expr {$x + $load_x / [llength $group]}]
-        set y [expr {$y + $load_y / [llength $group]}]
-      }
-      add_buffer -load_pins [exact_pins [lmap iterm $group {iterm_name $iterm}]] \
-        -buffer_cell BUFx12f_ASAP7_75t_L -location [list $x $y] \
-        -buffer_name clk_slew_buffer -net_name clk_slew
-      incr buffered
-    }
-    if {$far_loads == 0} {
-      set driver_inst [$driver getInst]
-      set master [[$driver_inst getMaster] getName]
-      if {[dict exists $larger_cell $master]} {
-        $driver_inst swapMaster [[ord::get_db] findMaster [dict get $larger_cell $master]]
-        incr upsized
-      }
-    }
-  }
-  puts [format "clock slew, round %d: worst %.1f ps at SS, %d buffers added, %d drivers upsized" \
-    $round $worst_slew $buffered $upsized]
-  if {$buffered + $upsized == 0} {
-    break
-  }
-  estimate_parasitics -placement
-}
+repair_clock_slew "clock slew after padding"
 
 # CLOCK GROUPS
 proc report_groups {title} {
