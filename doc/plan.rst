@@ -494,6 +494,24 @@ Each 1,000 um2 of cells adds 3.5 um to ``H`` and 5.3 um to ``W``. The CDF
 columns need ``H`` of at least 168 um, which holds down to 2,885 um2 of cells.
 The channel width assumes the middle group ends at x = 150 um.
 
+The outline was fixed at RTL freeze from the measured area. Synthesis gives
+33,360 standard cells of 4,001.8 um2 and 19 macros of 19,132.2 um2 (run
+synth at commit 08d1d64). The swap to scan flops at the floorplan brings the
+cells to 4,819.2 um2, so
+
+==========================  ========================
+Figure                      Value at RTL freeze
+==========================  ========================
+cell area ``A`` (scan)      4,819.2 um2
+macro area                  19,132.2 um2
+core                        262.44 x 174.96 um (45,916.5 um2)
+die                         268.92 x 179.28 um (48,212.0 um2)
+utilization at floorplan    52.2%
+==========================  ========================
+
+The core edges are snapped to the placement grid, which leaves the ratio at
+1.500 and the utilization 0.1 point above the target.
+
 Macro pins all sit on one long edge of each macro on M4, on a 0.048 um pitch
 that has no legal access when the macro is turned by 90 degrees. Macros are
 therefore placed in R0, MY, MX or R180 only, stand in columns with their pin
@@ -536,10 +554,11 @@ Power grid
 
 The grid is built from the stack up:
 
-- M1 and M2 rails along the rows, M5 stripes as in the platform grid.
-- M6 straps within 12% of the M6 tracks. They are denser within 50 um of the
-  east and west edges (near 18%) and sparser between (near 8%), which gives
-  (2 x 50 x 18% + 172 x 8%) / 272 = 11.7% at the planned width.
+- M1 and M2 rails along the rows.
+- M5 stripes of 0.216 um, one of each rail every 2.7 um, which is twice the
+  density of the platform grid. They take about 21% of the M5 tracks.
+- M6 straps within 12% of the M6 tracks: one of each rail every 10 um across
+  the core, 0.416 um on VDD and 0.544 um on VSS, about 11.2%.
 - M7 straps within 20% of the M7 tracks, near 18 to 19%.
 - Over the macros, M5 straps pick up the macros' M4 rails and join the M6 and
   M7 mesh.
@@ -572,11 +591,16 @@ Over half of the macro power sits in the east group, and over the macros only
 M6 carries current east to west. A lattice taken from the core's south-west
 corner would leave the east strip 47 um beyond the last VSS column at the
 planned width of 272 um. Centring the lattice cuts the worst distance to
-about 26 um at the placed width of 262.44 um (run flow-place-4). By hand
-estimate, a uniform mesh at 16% of M7 and 10% of M6 drops 3.9% on VSS in the
-east strip, and the graded mesh above about 2.6%. No run has made these
-figures. The first IR analysis runs at placement, and the pitches are set from
-its drop map.
+about 26 um at the placed width of 262.44 um (run flow-place-4).
+
+The first plan made M6 denser within 50 um of the east and west edges. The
+drop map at placement (run ir-place-1) showed the east edge at 15 to 16 mV
+while the west group and the south anchor macros reached 25 to 45 mV, and it
+showed the path from the rails up to M6 setting as much of the drop as the
+mesh. The grid was therefore changed to the uniform M6 and the denser M5
+above, which cut the estimate at placement from 5.12% to 3.34% on VDD and from
+6.47% to 4.22% on VSS (runs/ir-place.rst, candidate c3). Sign-off's own
+analysis on the routed block gives the figures of record.
 
 Clock tree
 ----------

@@ -47,6 +47,14 @@ set height [$die dy]
 set ratio_ok [expr {abs(2 * $width - 3 * $height) <= 2 && $width > $height}]
 report outline $ratio_ok "die [um $width] x [um $height] um, width/height [format %.4f [expr {double($width) / $height}]] (3:2, longer east to west)"
 
+# FROZEN OUTLINE
+# The outline was fixed at RTL freeze from the measured area of the scan netlist.
+set frozen_core {262.44 174.96}
+set core_size [list [um [$core dx]] [um [$core dy]]]
+set frozen_ok [expr {abs([lindex $core_size 0] - [lindex $frozen_core 0]) < 0.001 &&
+  abs([lindex $core_size 1] - [lindex $frozen_core 1]) < 0.001}]
+report frozen_outline $frozen_ok "core [lindex $core_size 0] x [lindex $core_size 1] um, frozen at [lindex $frozen_core 0] x [lindex $frozen_core 1] um"
+
 # UTILIZATION
 # The core is sized for 52% with the scan netlist and the macros. The height step moves the
 # figure by about 1.2 points, so rounding leaves up to 0.6, and 0.4 more is allowed for cell

@@ -45,7 +45,7 @@ make four-state >"$LOGS/four_state.log" 2>&1
 record four_state $?
 
 # RTL BENCH AND MUTANTS, BESIDE THE FLOW
-signoff_step "$LOGS/function.log" run signoff/gherla_epq.toml --only lock,design,bench,mutants \
+signoff_step "$LOGS/function.log" run signoff/gherla_epq.toml --only lock,design,bench,coverage,mutants \
     --out build/test/function -j "$THREADS_FUNCTION" &
 function_pid=$!
 
