@@ -127,3 +127,11 @@ signoff: views
 	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(FINAL).odb || { echo "MISS scan-sim"; status=1; }; \
 	$(MAKE) --no-print-directory clock-report || { echo "MISS clock-report"; status=1; }; \
 	exit $$status
+
+# LAYOUT PICTURE
+# Flops are coloured by unit, other cells grey, SRAMs blue and pins orange.
+.PHONY: picture
+picture: $(FINAL).odb
+	PICTURE_DB=$(FINAL).odb PICTURE_BOXES=$(FLOW_BUILD)/reports/picture_boxes.txt \
+	openroad -exit -no_init scripts/layout_picture.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_BUILD)/reports/picture_boxes.txt runs/layout-route.png 900

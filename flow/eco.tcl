@@ -20,15 +20,18 @@ report_worst_slack -min
 report_tns -min
 
 # REPAIR
-# Buffer removal is left out, since its slew estimate crashes on the routed
-# database. Cells that exist now are locked while the new and resized ones are
+# Setup is repaired by sizing with 10 ps of margin. Pin swaps are left out,
+# because the extracted network of a swapped net no longer fits its pins: on
+# the backend-2 database two swaps showed +2.4 ps here and -13.4 ps at
+# sign-off. Buffer removal is left out too, since its slew estimate crashes
+# on the routed database. Cells that exist now are locked while the new and resized ones are
 # legalized, so that only those move and only their nets are routed again.
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-repair_timing -setup -setup_margin 2 -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -skip_pin_swap
 repair_timing -hold -hold_margin 4
 
 set changed {}

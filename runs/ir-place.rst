@@ -78,7 +78,22 @@ The best candidate (c5) still misses 3% by about 1% and takes 28% of the M5
 tracks, which global routing has not judged. M6 is at its share limit with
 the widest strap that pdngen accepts, and the VSS lattice (15 points against
 24 for VDD) leaves the west and south-west corner 31 to 37 um from a feed.
-The grid in ``flow/pdn.tcl`` is therefore unchanged for now. The next steps
-are to measure the drop after the clock tree (which removes the clock-gate
-peak), to route c5 and judge its M5 cost, and then to move share from the
-east M6 band to the west and south.
+The grid in ``flow/pdn.tcl`` was left unchanged for backend-2, whose routed
+drop at sign-off was 3.52% on VDD and 3.97% on VSS, about 0.69 and 0.61 times
+the estimates at placement.
+
+Grid change (ir-place-3)
+------------------------
+
+We then took c3 into ``flow/pdn.tcl``: it gains nearly as much as c5 and
+takes 21% of the M5 tracks rather than 28%, which leaves more of M5 to the
+vertical signal routing. On the placement of the next run (backend-3, with the
+coder skid moved to the east strip) the same estimate reads::
+
+  power       123.94 mW (79.94 mW Liberty at TT, 44.00 mW added to macros)
+  VDD    24.35 mV   3.48 %  at (120.20, 74.79) um, u_anchor_store.u_window_gate.u_icg  FAIL
+  VSS    28.48 mV   4.07 %  at (11.60, 22.94) um, u_tile_buffer.g_bank\[1\].g_group\[0\].u_latent.u_macro  FAIL
+
+The estimate still misses 3%, and the ratio seen on backend-2 puts the routed
+drop near 2.4% on VDD and 2.5% on VSS. Sign-off's analysis on the routed
+block decides (``backend-3.rst``).
