@@ -44,6 +44,18 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: [llength $changed] new or resized cells"
+
+# New cells keep a site free on each side, so that they take no pin access
+# from the routed cells next to them.
+set new_cells {}
+foreach inst $changed {
+  if {![dict exists $masters [$inst getName]]} {
+    lappend new_cells $inst
+  }
+}
+if {[llength $new_cells] > 0} {
+  set_placement_padding -instances [get_cells [lmap inst $new_cells {$inst getName}]] -left 1 -right 1
+}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
@@ -71,7 +83,36 @@ foreach net [dict values $touched] {
 puts "ECO: [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+
+# A pin next to a new cell can lose its access point while its net keeps the
+# old wires, and the router then stops (DRT-1231). That net's wires are
+# removed too and the route is run again.
+for {set attempt 1} {$attempt <= 6} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $output -> inst_name pin_name]} {
+    fail_stage "detailed route stopped: $message"
+  }
+  set inst [$block findInst [string map {\\ {}} $inst_name]]
+  if {$inst eq "NULL"} {
+    fail_stage "detailed route stopped at $inst_name, which is not in the database"
+  }
+  set net [[$inst findITerm $pin_name] getNet]
+  puts "ECO: $inst_name/$pin_name has no access point, net [$net getName] routed again"
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  global_route -start_incremental
+  global_route -end_incremental
+}
+if {$failed} {
+  fail_stage "detailed route stopped after $attempt attempts"
+}
 
 set unrouted 0
 foreach net [$block getNets] {
