@@ -97,7 +97,10 @@ for {set attempt 1} {$attempt <= 6} {incr attempt} {
   if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $output -> inst_name pin_name]} {
     fail_stage "detailed route stopped: $message"
   }
-  set inst [$block findInst [string map {\\ {}} $inst_name]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
   if {$inst eq "NULL"} {
     fail_stage "detailed route stopped at $inst_name, which is not in the database"
   }
