@@ -100,7 +100,7 @@ Findings on the first plan
        sparser between. Estimated at 2.6%.
      - IR analysis at placement, track-share script, sign-off IR check on
        the routed block
-     - open: shares 11.55% and 18.85% (flow-place-5), sign-off drop 3.52% VDD and 3.97% VSS (backend-2)
+     - open: the graded M6 gave 3.52% VDD and 3.97% VSS at sign-off (backend-2). A uniform M6 and denser M5 from the drop map give 2.72% VDD and 3.18% VSS, shares 11.24% and 18.85% (backend-3)
    * - R8
      - medium
      - Turning the weight macro by 90 degrees puts its 512 data pins, 0.048

@@ -98,6 +98,8 @@ $(VIEW_DIR)/gherla_epq_%.lib: $(FINAL).odb $(VIEW_DIR)/gherla_epq_views.sdc flow
 		| tee $(FLOW_BUILD)/logs/views_$*.log
 
 # PROJECT CHECKS
+clock-report stack-check: SHELL := /bin/bash
+
 clock-report: views
 	CHECK_DB=$(FINAL).odb SPEF_DIR=$(VIEW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC_FILE) \
 	openroad -exit -no_init -threads $(NUM_CORES) scripts/clock_report.tcl 2>&1 | tee $(FLOW_BUILD)/reports/clock_report.txt; \

@@ -15,10 +15,16 @@ flow-place-4   \-        repair          +2.6    0      \-    \-        \-     4
 flow-place-5   08d1d64   repair          -0.0    0      \-    \-        \-     4970  flow-place.rst
 backend-1      \-        GDS             +1.0    0      -3.6  0         \-     \-    backend-route.rst
 backend-2      08d1d64   GDS             -17.1   -372   -2.5  0         0      5466  backend-route.rst
+ir-place-3     af88830   repair          +1.7    0      \-    \-        \-     4976  ir-place.rst
+backend-3      07e5928   sign-off        -6.7    -69    +2.4  0         0      5534  backend-3.rst
 =============  ========  ==============  ======  =====  ====  ========  =====  ====  ===================
 
 Runs 1 to 4 used RTL that was still changing and was not committed at the
-time, so they name no commit; backend-1 started from flow-place-3. Hold, overflow
+time, so they name no commit; backend-1 started from flow-place-3. backend-3
+is the first run of every stage after the floorplan through ``make signoff``,
+with a whole sign-off run in both modes; its RTL is that of 08d1d64, frozen.
+ir-place-3 is the placement of backend-3 (ideal clocks) with the IR estimate
+of the new grid. Hold, overflow
 and DRC are not measured before the clock tree and routing. The backend
 figures are sign-off's (``--only timing,layout``); hold is at FF. Both routed
 with no router violation, and sign-off's LVS and DRC (98 of 486 windows) pass on backend-2. Sign-off's IR check on backend-2 read VDD 3.52% and VSS
