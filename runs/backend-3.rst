@@ -91,7 +91,14 @@ modes on ``10_final.odb`` and ``10_final.gds`` and wrote
 
 The verdict is FAIL rather than OPEN because the pending list still named
 backend-2's hold misses, which no longer fail, and did not yet name the slew
-miss. ``signoff/pending`` was brought up to date afterwards. The other 24
+miss. ``signoff/pending`` was brought up to date afterwards, and
+``signoff run --only slack,electrical,clocks,ir`` on the same database then
+gave OPEN on all four (run pending-check)::
+
+  OPEN  electrical   11 of 13 items passed, 387 s
+  OPEN  slack        35 of 36 items passed, 388 s
+  OPEN  clocks       14 of 16 items passed, 649 s
+  OPEN  ir           1 of 2 items passed, 1042 s The other 24
 checks passed, among them bench, coverage, mutants, equivalence, gate-level
 simulation, crossings, LVS, DRC (0 markers beyond a stock block's), routing,
 grid, power and the outline goals.
