@@ -109,9 +109,9 @@ GDS, LEF, Liberty and SPEF by corner, netlist, DEF, SDC), `make picture`,
 `make signoff` rebuilds every stage whose inputs changed, runs the whole
 `signoff` (options in `SIGNOFF_ARGS`, such as `--record`) and the project's
 own checks, and fails unless sign-off prints SIGNOFF PASS and every own check
-passes. It took about two and a half hours on 8 cores from the clock tree on, and takes longer
-from a clean checkout. In backend-3 every stage from the power grid on ran
-under it in `build/flow`; synthesis and the floorplan were taken from the
-cache because their stamps matched, and the CI trial ran them from a clean
-clone. Every stage is redone when the content of its inputs changes. `build/`
-may be a link to a cache folder.
+passes. From the clock tree on it took about two and a half hours on 8 cores,
+and it takes longer from a clean checkout. In backend-3 every stage from the
+power grid on ran under it in `build/flow`; synthesis and the floorplan were
+taken from the cache because their stamps matched, and the CI trial ran them
+from a clean clone. Every stage is redone when the content of its inputs
+changes. `build/` may be a link to a cache folder.
