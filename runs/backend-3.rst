@@ -64,11 +64,11 @@ enables (-15.8 ps), through a ``BUFx3`` that drove 41 fF at 186 ps of slew.
 On the extracted routing the ECO found 78 setup endpoints and swapped 9 cells
 to a faster Vt, and added 3 hold buffers.
 The ECO's detailed route started from 14,371 violations and took 31 minutes,
-so it rerouted the whole block rather than the 35 touched nets. The same
-script on backend-2's database, a second round on this run's ECO output and a
-variant with slew repair on this run's routed database started near zero: 73
-and 202 violations after the first pass, and none at a fifth of the first
-pass for the variant. We have not found the cause. The
+so it rerouted the whole block rather than the 35 touched nets. A variant with
+slew repair on the same routed database did the same (2,845 violations
+halfway through its first pass; it was stopped there), while the script
+started from 73 violations on backend-2's database and from 202 on this run's
+ECO output. We have not found the cause. The
 first attempt of this stage also stopped with DRT-1231 on an SE pin that it
 had not touched, which the stage now handles by rerouting that net.
 
