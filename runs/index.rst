@@ -24,6 +24,7 @@ grid-1..6      34294fc   IR, backend-3   \-      \-     \-    \-        \-     \
 cts-1          01a2da4   global route    -12.3   \-     -2.8  \-        \-     \-    cts-1.rst
 eco-1          5ccb45d   ECO             -1.8    -7     +4.4  \-        \-     \-    eco-1.rst
 release-1      f4ad222   sign-off        +12.8   0      +4.1  0         0      5576  release-1.rst
+release-2      928fd2f   sign-off        +1.0    0      +4.0  0         0      5565  release-2.rst
 =============  ========  ==============  ======  =====  ====  ========  =====  ====  ===================
 
 Runs 1 to 4 used RTL that was still changing and was not committed at the
@@ -46,4 +47,6 @@ with only the grid replaced. cts-1 and eco-1 ran one stage on copies of
 backend-3's databases, and their slack figures are the flow's own (cts-1 at
 global route, eco-1 after extraction). release-1 is the first ``make
 signoff`` from a clean clone in one call; its figures are sign-off's, with
-cell area as sign-off counts it.
+cell area as sign-off counts it. release-2 is the first SIGNOFF PASS: a
+clean clone built to detailed routing at fdaddc2 and, in the same build
+folder, from the ECO on at 928fd2f (the record gives why).
