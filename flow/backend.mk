@@ -62,12 +62,13 @@ $(FLOW_BUILD)/9_route.odb: $(FLOW_BUILD)/route.hash | $(FLOW_BUILD)/8_groute.odb
 # The routed wires are extracted in one session and repaired in the next,
 # because extraction drops the router's patches from the database.
 $(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/route.hash FORCE
-	@$(STAMP) $@ $(FLOW_BUILD)/route.hash flow/extract.tcl flow/eco.tcl
+	@$(STAMP) $@ $(FLOW_BUILD)/route.hash flow/extract.tcl flow/eco.tcl flow/clock_balance.tcl \
+		flow/clock_balance_procs.tcl flow/clock_balance_pass2.tcl ECO_CLOCK_BALANCE=$(ECO_CLOCK_BALANCE)
 
 $(FLOW_BUILD)/9_eco.odb: $(FLOW_BUILD)/eco.hash | $(FLOW_BUILD)/9_route.odb
 	FLOW_INPUT=$(FLOW_BUILD)/9_route.odb SPEF_OUTPUT=$(FLOW_BUILD)/9_route.spef PLATFORM_DIR=$(PLATFORM_DIR) \
 	openroad -exit -no_init -threads $(NUM_CORES) flow/extract.tcl 2>&1 | tee $(FLOW_BUILD)/logs/extract.log
-	$(call FLOW_RUN,eco,$(FLOW_BUILD)/9_route.odb,ECO_SPEF=$(FLOW_BUILD)/9_route.spef)
+	$(call FLOW_RUN,eco,$(FLOW_BUILD)/9_route.odb,ECO_SPEF=$(FLOW_BUILD)/9_route.spef ECO_CLOCK_BALANCE=$(ECO_CLOCK_BALANCE))
 
 # FILL, DATABASE, NETLIST AND ABSTRACT
 $(FLOW_BUILD)/finish.hash: $(FLOW_BUILD)/eco.hash FORCE

@@ -61,9 +61,38 @@ foreach inst [$block getInsts] {
   dict set placement [$inst getName] [list [$inst getPlacementStatus] [$inst getLocation] [$inst getOrient]]
 }
 global_route -start_incremental
+
+# CLOCK BALANCE
+# Off by default (ECO_CLOCK_BALANCE=0), as in release-2. With 1 the clock tree
+# is balanced again on the extracted arrivals (clock_balance.tcl); with 2 a
+# second pass runs on a block that the first pass has padded and routed,
+# which can also remove pads (clock_balance_pass2.tcl). The SDC is read
+# again after either, since the port budgets count from the new mean
+# arrival.
+set balance_mode 0
+if {[info exists ::env(ECO_CLOCK_BALANCE)] && $::env(ECO_CLOCK_BALANCE) ne ""} {
+  set balance_mode $::env(ECO_CLOCK_BALANCE)
+}
+set ::balance_rewired {}
+if {$balance_mode eq "1"} {
+  source $::env(FLOW_DIR)/clock_balance.tcl
+} elseif {$balance_mode eq "2"} {
+  source $::env(FLOW_DIR)/clock_balance_pass2.tcl
+} elseif {$balance_mode ne "0"} {
+  fail_stage "ECO_CLOCK_BALANCE must be 0, 1 or 2, not $balance_mode"
+}
+if {$balance_mode ne "0"} {
+  read_sdc $::env(SDC_FILE)
+  report_figures "after clock balance"
+}
+
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -skip_pin_swap
-repair_timing -hold -hold_margin 4
+# Hold is repaired with 4 ps of margin, and with 10 ps after a clock balance,
+# whose pad nets have no extracted wires here: with 4 ps, release-3 read
+# +4.1 ps of hold at SS here and -2.2 ps at sign-off, on a capture register
+# behind three pads.
+repair_timing -hold -hold_margin [expr {$balance_mode eq "0" ? 4 : 10}]
 foreach net [dict values $kept_nets] {
   $net setDoNotTouch 0
 }
@@ -126,6 +155,13 @@ foreach inst $changed {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set touched [$net getName] $net
     }
+  }
+}
+# Nets whose pins changed because a pad was removed are routed again too.
+foreach name $::balance_rewired {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
   }
 }
 foreach net [dict values $touched] {

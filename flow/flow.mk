@@ -7,6 +7,9 @@ PLATFORM_DIR := $(abspath $(PLATFORM_BUILD))/asap7
 SDC_FILE ?= flow/constraints/gherla_epq_func.sdc
 NETLIST ?= $(FLOW_BUILD)/1_synth.v
 CORE_HEIGHT ?=
+# The ECO's clock balance on the extracted arrivals: 0 (off, as in run
+# release-2) or 1 (flow/clock_balance.tcl, as in run release-3).
+ECO_CLOCK_BALANCE ?= 0
 
 STAMP := bash scripts/flow_stamp.sh
 ORFS_WORK := $(abspath $(FLOW_BUILD))/orfs
