@@ -110,13 +110,13 @@ Findings on the first plan
        sparser between. Estimated at 2.6%.
      - IR analysis at placement, track-share script, sign-off IR check on
        the routed block
-     - closed on a copy: with 0.544 um M6 and M7 straps on tracks and 0.6 um
-       M5 stripes the shares are 11.63% and 19.58% by the width-dependent
-       spacing (release-1), and sign-off's IR check reads 2.48% on VDD and
-       2.65% on VSS on release-1's database with the located buffers'
-       supply pins connected. Release-1's own IR check did not run, because
-       those pins were unconnected. Earlier grids gave 3.52%/3.97%
-       (backend-2) and 2.72%/3.18% (backend-3).
+     - closed: with 0.544 um M6 and M7 straps on tracks, 0.6 um M5 stripes
+       and four-cut M2-M5 via stacks the shares are 11.63% and 19.58% by the
+       width-dependent spacing, and sign-off's IR check reads 2.48% on VDD
+       and 2.68% on VSS on the routed block of release-2 (928fd2f), which
+       routed with no violation. Earlier grids gave 3.52%/3.97%
+       (backend-2) and 2.72%/3.18% (backend-3); release-1's own IR check
+       did not run (supply pins of the located buffers on no net).
    * - R8
      - medium
      - Turning the weight macro by 90 degrees puts its 512 data pins, 0.048

@@ -697,12 +697,26 @@ The tree as built by ``flow/cts.tcl`` has these levels:
   SRAM gates (ICGx5) are hung to lead the register mean by 50 ps. A gate
   that stays over 12 ps early gets a delay buffer ahead of its clock pin.
 
-In the release build the leaf step moved 57 drivers and copied 88, and the
-tree stage ended with a register target of 322.7 ps at SS and SRAM leads of
-40.8 to 60.4 ps on placement estimates (release-1, ``runs/release-1.rst``).
-Register skew stays about twice the 30 ps above, because several trees
-spread over 40 to 50 ps on their own (the middle band, the context MAC and
-the anchor window at SS on placement estimates).
+In release-2 the leaf step moved 65 drivers and copied 93, and the tree
+stage ended with a register target of 322.3 ps at SS and SRAM leads of 35.8
+to 55.6 ps on placement estimates (``runs/release-2.rst``). Once routed and
+extracted, register skew at SS was 61.0 ps and 12 of the 19 SRAM leads lay
+outside 40 to 60 ps (release-1: 82.6 ps, 6 leads). The registers of one leaf
+net lie within 3 ps of each other; the spread is between leaf nets and gated
+trees, which the tree stage balances on placement estimates and which
+routing moves against each other by up to 20 ps.
+
+The ECO can balance the tree again on the extracted arrivals
+(``flow/clock_balance.tcl``, off by default, ``ECO_CLOCK_BALANCE=1``): each
+group of registers on one clock net that is early against the latest gets
+BUFx2 delay buffers ahead of its driver, round by round, and each SRAM that
+leads by over 57 ps one ahead of its gate. On release-2's routed block it
+brought the estimate to 21.5 ps, but the routed result was 42.0 ps with 6
+SRAM leads above 60 ps (run release-3, ``runs/clock-balance.rst``), because
+the rerouted clock nets that carry the new buffers moved the arrivals again.
+A second pass on that routed block (``ECO_CLOCK_BALANCE=2``, probe
+balance-2) reached 31.7 ps, with six SRAM leads still above 60 ps. The
+plan's 30 ps and 40 to 60 ps stand, and are open.
 
 Vt mix
 ------

@@ -25,6 +25,8 @@ cts-1          01a2da4   global route    -12.3   \-     -2.8  \-        \-     \
 eco-1          5ccb45d   ECO             -1.8    -7     +4.4  \-        \-     \-    eco-1.rst
 release-1      f4ad222   sign-off        +12.8   0      +4.1  0         0      5576  release-1.rst
 release-2      928fd2f   sign-off        +1.0    0      +4.0  0         0      5565  release-2.rst
+release-3      f65fb82   sign-off        +5.2    0      +0.4  0         0      5685  clock-balance.rst
+balance-2      8d2015c   ECO, probe      \-      \-     \-    \-        \-     \-    clock-balance.rst
 =============  ========  ==============  ======  =====  ====  ========  =====  ====  ===================
 
 Runs 1 to 4 used RTL that was still changing and was not committed at the
@@ -49,4 +51,9 @@ global route, eco-1 after extraction). release-1 is the first ``make
 signoff`` from a clean clone in one call; its figures are sign-off's, with
 cell area as sign-off counts it. release-2 is the first SIGNOFF PASS: a
 clean clone built to detailed routing at fdaddc2 and, in the same build
-folder, from the ECO on at 928fd2f (the record gives why).
+folder, from the ECO on at 928fd2f (the record gives why). release-3 ran
+the ECO on with the clock balance (``ECO_CLOCK_BALANCE=1``) on a copy of
+release-2's build folder, and failed sign-off on one hold endpoint at SS
+(-2.2 ps). balance-2 is a second balance pass run as a probe on release-3's
+ECO database; its figures come from the own clock report and a timing
+probe on its extracted layout, not from sign-off.
