@@ -108,5 +108,6 @@ nets' means spread by 60 ps once routed: the tree stage balances gated trees
 on placement estimates, and routing moves them against each other by up to
 20 ps (release-1: 30 ps of spread between branch means at CTS became 82.6 ps
 of skew at SS). The SRAM leads move the same way. The clock balance on the
-extracted arrivals in the ECO (run release-3, ``clock-balance.rst``) is the
-next attempt.
+extracted arrivals in the ECO was tried next (run release-3 and probe
+balance-2, ``clock-balance.rst``): 42.0 and 31.7 ps, with six SRAM leads
+over 60 ps in each.
