@@ -30,7 +30,10 @@ same way.
 Attempt 2: balance in the ECO (run release-3)
 ---------------------------------------------
 
-``flow/clock_balance.tcl`` (``ECO_CLOCK_BALANCE=1``, commit f65fb82 as run)
+``flow/clock_balance.tcl`` (``ECO_CLOCK_BALANCE=1``; release-3 ran commit
+f65fb82 of branch ``clock-balance``, where the balance was always on and hold
+was repaired with 4 ps of margin; main has the same balance code since
+8d2015c, split into ``clock_balance_procs.tcl`` and ``clock_balance.tcl``)
 works on the extracted arrivals at SS, midway between early and late as
 sign-off's port budgets count them. In rounds, every group whose earliest
 register lies more than 20 ps before the latest register gets a BUFx2 pad
@@ -84,7 +87,9 @@ one. It chooses the window centre (22 ps wide) that gives the least spread,
 then pads or unpads the SRAMs (lead over 58 ps: one pad; under 42 ps: one
 pad removed where there is one). It ran once as a probe: the ECO stage with
 ``ECO_CLOCK_BALANCE=2`` on release-3's ``9_eco.odb`` with release-3's slow
-SPEF, hold margin 10 ps, 12 threads, outside make (the ECO script as run also routes
+SPEF, hold margin 10 ps, 12 threads, outside make (the ECO script of commit
+e0c4886 of branch ``clock-balance`` with the pass-2 code that main has since
+8d2015c) (the ECO script as run also routes
 every scan-enable net again after a DRT-1231 on a scan-enable pin, a step
 that main does not have; it did not come into play, since all three stops
 were on scan-data pins).
