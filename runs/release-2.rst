@@ -111,3 +111,13 @@ of skew at SS). The SRAM leads move the same way. The clock balance on the
 extracted arrivals in the ECO was tried next (run release-3 and probe
 balance-2, ``clock-balance.rst``): 42.0 and 31.7 ps, with six SRAM leads
 over 60 ps in each.
+
+Default flow after the clock balance was added
+----------------------------------------------
+
+The ECO stage of commit ea53b82, which has the optional clock balance, was
+run with ``ECO_CLOCK_BALANCE=0`` on release-2's ``9_route.odb`` and
+``9_route.spef`` at 12 threads (931 s, outside make). It wrote a
+``9_eco.odb`` byte for byte equal to release-2's (sha256 92aeea20...), with
+the same figures (75 new or resized cells, 145 nets routed again, 80 router
+violations at the start and 0 at the end).

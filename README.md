@@ -78,8 +78,10 @@ ten worst endpoints are in `runs/excerpts/release-2/worst10_setup_func_SS.txt`.
 Release 1.1 is tagged `v1.1`. Its flow is that of commit 928fd2f, as built
 by run release-2. The commits after 928fd2f up to the tag change records and
 documents, and add the ECO's clock balance, which is off unless
-`ECO_CLOCK_BALANCE` is set. With it off the ECO takes release-2's steps; the
-tagged commit has not been built as a whole since.
+`ECO_CLOCK_BALANCE` is set. With it off, the ECO stage of commit ea53b82,
+run on release-2's routed database at 12 threads, wrote a database byte for
+byte equal to release-2's `9_eco.odb`, and the stages after it have the same
+scripts as at 928fd2f. The tagged commit has not been built as a whole.
 
 | Step | Verdict |
 |---|---|
