@@ -2,13 +2,19 @@ PYTHON_EXE ?= python3
 KLAYOUT ?= klayout
 VIEW_DIR := $(FLOW_BUILD)/views
 VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+KIT_PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/gherla_epq_$(corner).spef)
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/gherla_epq_$(mode)_$(corner).sdc))
+VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/gherla_epq_$(corner).lib $(VIEW_DIR)/gherla_epq_shift_$(corner).lib)
+VIEW_COMPARISONS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/handoff_timing_$(mode)_$(corner).txt))
 SRAM_LEFS := $(foreach master,fakeram_256x64 fakeram_256x128 fakeram7_128x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(master).lef)
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 FINAL := $(FLOW_BUILD)/10_final
 
 BACKEND_TARGETS := $(addprefix $(FLOW_BUILD)/,7_cts.odb 8_groute.odb 9_route.odb 9_eco.odb 10_final.odb 10_final.gds) \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/gherla_epq_$(corner).lib)
+	$(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_MODELS) $(VIEW_COMPARISONS)
 $(BACKEND_TARGETS): SHELL := /bin/bash
 $(BACKEND_TARGETS): .SHELLFLAGS := -o pipefail -c
 
@@ -19,19 +25,20 @@ groute: $(FLOW_BUILD)/8_groute.odb
 route: $(FLOW_BUILD)/9_route.odb
 eco: $(FLOW_BUILD)/9_eco.odb
 finish: $(FINAL).gds
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/gherla_epq_$(corner).lib) $(FINAL).gds
+# The three corners' view sessions run side by side. VIEW_MAKE_FLAGS passes
+# options such as -o to these inner make calls, which do not inherit -o.
+VIEW_MAKE_FLAGS ?=
+views: $(FINAL).gds
+	$(MAKE) --no-print-directory -j 3 $(VIEW_MAKE_FLAGS) view-files
 	cp $(FINAL).gds $(VIEW_DIR)/gherla_epq.gds
 	cp $(FINAL).lef $(VIEW_DIR)/gherla_epq.lef
-	cp $(FINAL).v $(VIEW_DIR)/gherla_epq.v
 	cp $(FINAL).def $(VIEW_DIR)/gherla_epq.def
-	cp flow/constraints/gherla_epq_func.sdc flow/constraints/gherla_epq_shift.sdc $(VIEW_DIR)/
 	CHECK_DB=$(FINAL).odb openroad -exit -no_init scripts/track_share.tcl 2>&1 \
 		| grep -E '^(PASS|FAIL) ' > $(VIEW_DIR)/gherla_epq_track_share.txt; \
 	grep -qE '^(PASS|FAIL) M6:' $(VIEW_DIR)/gherla_epq_track_share.txt && grep -qE '^(PASS|FAIL) M7:' $(VIEW_DIR)/gherla_epq_track_share.txt
 	@echo "views in $(VIEW_DIR):"
-	@cd $(VIEW_DIR) && stat -c '  %-26n %12s bytes' gherla_epq.gds gherla_epq.lef gherla_epq.v gherla_epq.def \
-		$(foreach corner,$(VIEW_CORNERS),gherla_epq_$(corner).lib gherla_epq_$(corner).spef) \
-		gherla_epq_func.sdc gherla_epq_shift.sdc gherla_epq_track_share.txt
+	@cd $(VIEW_DIR) && stat -c '  %-30n %12s bytes' gherla_epq.gds gherla_epq.lef gherla_epq.v gherla_epq.def \
+		$(notdir $(VIEW_SPEFS) $(VIEW_MODELS) $(VIEW_SDCS)) gherla_epq_track_share.txt
 
 # CLOCK TREE
 # From the clock tree on, scan_en is held as sign-off holds it, so these
@@ -93,17 +100,68 @@ $(FINAL).gds: $(FINAL).odb
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_BUILD)/logs/gds.log
 	mv $(FINAL).tmp.gds $@
 
-# TIMING VIEWS AND PARASITICS
-# One session for each corner, from an SDC without the input driving cell,
-# which write_timing_model would count into every arc.
-$(VIEW_DIR)/gherla_epq_views.sdc: flow/constraints/gherla_epq_func.sdc
-	mkdir -p $(VIEW_DIR)
-	grep -v '^set_driving_cell' $< > $@
+.PHONY: view-files
+view-files: $(VIEW_MODELS) $(VIEW_SDCS) $(VIEW_DIR)/gherla_epq.v
 
-$(VIEW_DIR)/gherla_epq_%.lib: $(FINAL).odb $(VIEW_DIR)/gherla_epq_views.sdc flow/views.tcl
-	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(VIEW_DIR)/gherla_epq_views.sdc SDC_FILE=$(SDC_FILE) FLOW_INPUT=$(FINAL).odb \
-	PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_init -threads $(NUM_CORES) flow/views.tcl 2>&1 \
-		| tee $(FLOW_BUILD)/logs/views_$*.log
+# TIMING VIEWS AND PARASITICS
+# Each corner in sessions of its own, since with several corners loaded a
+# fast view takes slow delays. For each corner: the SPEF; for each mode the
+# hand-off SDC (write_sdc with the reference pins written out) and the flow's
+# timing summary, and in func mode the port limits; then the raw models and
+# the finished hand-off model of each mode.
+VIEW_ENV = VIEW_DIR=$(VIEW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_INPUT=$(FINAL).odb
+
+define VIEW_CORNER_RULES
+$(VIEW_DIR)/gherla_epq_$(1).spef: $(FINAL).odb flow/views.tcl flow/view_libs.tcl
+	mkdir -p $(VIEW_DIR) $(FLOW_BUILD)/logs
+	VIEW_CORNER=$(1) $(VIEW_ENV) openroad -exit -no_init -threads $(NUM_CORES) flow/views.tcl 2>&1 \
+		| tee $(FLOW_BUILD)/logs/views_$(1).log
+
+$(VIEW_DIR)/gherla_epq_func_$(1).sdc: $(VIEW_DIR)/gherla_epq_$(1).spef flow/handoff_sdc.tcl flow/constraints/gherla_epq_func.sdc
+	VIEW_CORNER=$(1) VIEW_MODE=func MODE_SDC=flow/constraints/gherla_epq_func.sdc $(VIEW_ENV) \
+	openroad -exit -no_init -threads $(NUM_CORES) flow/handoff_sdc.tcl 2>&1 | tee $(FLOW_BUILD)/logs/handoff_func_$(1).log
+
+$(VIEW_DIR)/gherla_epq_shift_$(1).sdc: $(VIEW_DIR)/gherla_epq_$(1).spef flow/handoff_sdc.tcl flow/constraints/gherla_epq_shift.sdc
+	VIEW_CORNER=$(1) VIEW_MODE=shift MODE_SDC=flow/constraints/gherla_epq_shift.sdc $(VIEW_ENV) \
+	openroad -exit -no_init -threads $(NUM_CORES) flow/handoff_sdc.tcl 2>&1 | tee $(FLOW_BUILD)/logs/handoff_shift_$(1).log
+
+$(VIEW_DIR)/gherla_epq_$(1).lib: $(VIEW_DIR)/gherla_epq_func_$(1).sdc flow/timing_model.tcl scripts/finish_model.py
+	$(call VIEW_MODEL,func,$(1))
+
+$(VIEW_DIR)/gherla_epq_shift_$(1).lib: $(VIEW_DIR)/gherla_epq_shift_$(1).sdc $(VIEW_DIR)/gherla_epq_func_$(1).sdc \
+		flow/timing_model.tcl scripts/finish_model.py
+	$(call VIEW_MODEL,shift,$(1))
+endef
+
+# $(1) mode, $(2) corner. The reset pins are asynchronous inputs and get no arc.
+define VIEW_MODEL
+VIEW_CORNER=$(2) VIEW_MODE=$(1) $(VIEW_ENV) openroad -exit -no_init -threads $(NUM_CORES) flow/timing_model.tcl 2>&1 \
+	| tee $(FLOW_BUILD)/logs/model_$(1)_$(2).log
+	$(PYTHON_EXE) scripts/finish_model.py --limit-model $(VIEW_DIR)/raw/gherla_epq_$(1)_$(2)_limit.lib \
+	--sharp-model $(VIEW_DIR)/raw/gherla_epq_$(1)_$(2)_sharp.lib --limits $(VIEW_DIR)/port_limits_$(2).txt \
+	--asynchronous core_rst_n apb_rst_n --out $$@ --report $(VIEW_DIR)/model_$(1)_$(2).txt
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call VIEW_CORNER_RULES,$(corner))))
+
+# HAND-OFF SDC IN A TIMER OF ITS OWN
+# OpenSTA reads only the views and the kit's Liberty; the result must agree
+# with the flow's summary within 0.5 ps, and reading the SDC must give no
+# warning (an object that matches nothing, an unknown command).
+$(VIEW_DIR)/gherla_epq.v: $(FINAL).odb
+	mkdir -p $(VIEW_DIR)
+	cp $(FINAL).v $@
+
+$(VIEW_DIR)/handoff_timing_%.txt: $(VIEW_DIR)/gherla_epq_%.sdc $(VIEW_DIR)/gherla_epq.v $(VIEW_SPEFS) \
+		scripts/handoff_timing.tcl flow/view_libs.tcl
+	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) VIEW_DIR=$(VIEW_DIR) \
+	KIT_PLATFORM_DIR=$(KIT_PLATFORM_DIR) VIEW_LIBS=flow/view_libs.tcl \
+	sta -no_init -no_splash -exit scripts/handoff_timing.tcl > $(FLOW_BUILD)/logs/handoff_timing_$*.log 2>&1 \
+		|| { cat $(FLOW_BUILD)/logs/handoff_timing_$*.log; rm -f $@; exit 1; }
+	@awk '/^HANDOFF SDC BEGIN/{on=1; next} /^HANDOFF SDC END/{on=0; seen=1} on && /(Warning|Error|WARNING|ERROR)/{print; bad=1} \
+		END{exit (bad || !seen)}' $(FLOW_BUILD)/logs/handoff_timing_$*.log \
+		|| { echo "MISS $*: reading the hand-off SDC gave warnings or did not finish"; rm -f $@; exit 1; }
+	cat $@
 
 # The abstract and the timing models must carry exactly the ports of the
 # routed block, and the abstract its pin edges and layers and the supply
@@ -112,7 +170,10 @@ $(VIEW_DIR)/gherla_epq_%.lib: $(FINAL).odb $(VIEW_DIR)/gherla_epq_views.sdc flow
 check-views: views
 	openroad -python -exit -no_init scripts/check_views.py --db $(FINAL).odb --netlist $(VIEW_DIR)/gherla_epq.v \
 		--lef $(VIEW_DIR)/gherla_epq.lef --liberty $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/gherla_epq_$(corner).lib) \
+		--shift-liberty $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/gherla_epq_shift_$(corner).lib) \
+		--sdc $(VIEW_SDCS) --asynchronous core_rst_n apb_rst_n \
 		--feed-points $(FLOW_BUILD)/reports/feed_points.txt
+	$(MAKE) --no-print-directory -j 3 -k $(VIEW_MAKE_FLAGS) $(VIEW_COMPARISONS)
 
 # PROJECT CHECKS
 clock-report stack-check: SHELL := /bin/bash

@@ -11,8 +11,8 @@ BIT_NAME = re.compile(r"^(.+)\[(\d+)\]$")
 STACK = [f"M{number}" for number in range(1, 8)]
 
 
-class Miss(Exception):
-    pass
+sys.path.insert(0, os.path.dirname(os.path.abspath(globals().get("__file__", sys.argv[0]))))
+from view_rules import Miss, check_model, check_sdc, read_liberty  # noqa: E402
 
 
 def split_bit(name):
@@ -176,47 +176,6 @@ def read_shapes(text, path, where):
         else:
             raise Miss(f"{path}: {where}: line not understood: {line.strip()}")
     return shapes
-
-
-# LIBERTY
-LIBERTY_TOKEN = re.compile(
-    r"\s*(?:"
-    r"(?P<comment>/\*.*?\*/)"
-    r"|(?P<open>(?P<group>\w+)\s*\((?P<args>[^)]*)\)\s*\{)"
-    r"|(?P<close>\})"
-    r"|(?P<complex>\w+\s*\([^)]*\)\s*;)"
-    r"|(?P<simple>(?P<key>\w+)\s*:\s*(?P<value>\"[^\"]*\"|[^;\n]+?)\s*(?:;|\n|$))"
-    r"|(?P<continuation>\\\n)"
-    r")", re.S)
-
-
-def read_liberty(path):
-    text = open(path).read()
-    root = {"group": "root", "name": "", "attributes": {}, "children": []}
-    stack = [root]
-    position = 0
-    while position < len(text):
-        match = LIBERTY_TOKEN.match(text, position)
-        if not match or match.end() == position:
-            if text[position:].strip() == "":
-                break
-            line = text.count("\n", 0, position) + 1
-            raise Miss(f"{path}:{line}: not understood: {text[position:position + 60].strip()}")
-        position = match.end()
-        if match.group("open"):
-            node = {"group": match.group("group"), "name": match.group("args").strip().strip('"'),
-                    "attributes": {}, "children": []}
-            stack[-1]["children"].append(node)
-            stack.append(node)
-        elif match.group("close"):
-            stack.pop()
-            if not stack:
-                raise Miss(f"{path}: unbalanced braces")
-        elif match.group("simple"):
-            stack[-1]["attributes"][match.group("key")] = match.group("value").strip().strip('"')
-    if len(stack) != 1:
-        raise Miss(f"{path}: unbalanced braces")
-    return root
 
 
 def liberty_ports(path, top):
@@ -398,6 +357,9 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--feed-points", required=True)
     parser.add_argument("--top", default="gherla_epq")
+    parser.add_argument("--shift-liberty", nargs="+", required=True)
+    parser.add_argument("--sdc", nargs="+", required=True)
+    parser.add_argument("--asynchronous", nargs="+", required=True)
     args = parser.parse_args()
 
     misses = []
@@ -421,12 +383,24 @@ def main():
               f"{len(feed_points)} feed points")
         misses += compare_lef(block, lef, args.lef, feed_points)
 
-        for path in args.liberty:
+        for path in args.liberty + args.shift_liberty:
             liberty_misses, count = compare_liberty(block, path, args.top)
             print(f"{path}: {count} signal pin bits")
             misses += liberty_misses
+            model_misses, count = check_model(path, args.top, args.asynchronous, path in args.shift_liberty)
+            print(f"{path}: limits on {count} signal pins, no arc on {', '.join(args.asynchronous)}"
+                  + (", scan arcs" if path in args.shift_liberty else ""))
+            misses += model_misses
     except (Miss, OSError) as error:
         misses.append(str(error))
+
+    for path in args.sdc:
+        try:
+            sdc_misses, count = check_sdc(path)
+            print(f"{path}: {count} commands")
+            misses += sdc_misses
+        except (Miss, OSError) as error:
+            misses.append(str(error))
 
     for miss in misses:
         print(f"MISS {miss}")

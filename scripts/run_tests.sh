@@ -38,6 +38,10 @@ signoff_step() {
 python3 -m unittest discover -s model >"$LOGS/model.log" 2>&1
 record model $?
 
+# HAND-OFF VIEW RULES
+python3 -m unittest discover -s tests/views >"$LOGS/views.log" 2>&1
+record views $?
+
 # OWN SIMULATIONS
 make check-latency >"$LOGS/latency.log" 2>&1
 record latency $?
