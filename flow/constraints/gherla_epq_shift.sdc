@@ -12,10 +12,6 @@ set_timing_derate -late 1.05 -cell_delay -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
-# SCAN ENABLE
-# scan_en is high while the chains shift, so every scan flop takes SI and the clock gates are forced open
-set_case_analysis 1 [get_ports scan_en]
-
 # PORT DRIVE AND LOAD
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -24,6 +20,13 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set apb_outside [at_mean_arrival apb_clk]
+
+# SCAN ENABLE
+# scan_en is high while the chains shift, so every scan flop takes SI and the clock gates are forced open.
+# It is set after the reference pins are chosen: with the kit's clock-gate view, OpenSTA passes no rising
+# edge through a gate whose SE is held at 1, so the registers behind the gates would drop out of the mean
+# arrival. Chosen first, the reference pins are those of the func mode, where the gates pass the clock.
+set_case_analysis 1 [get_ports scan_en]
 
 # CORE CLOCK PORTS
 set core_inputs [get_ports {npu_tvalid npu_tdata[*] npu_tlast cdr_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
