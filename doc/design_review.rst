@@ -114,7 +114,9 @@ Findings on the first plan
        and four-cut M2-M5 via stacks the shares are 11.63% and 19.58% by the
        width-dependent spacing, and sign-off's IR check reads 2.48% on VDD
        and 2.68% on VSS on the routed block of release-2 (928fd2f), which
-       routed with no violation. Earlier grids gave 3.52%/3.97%
+       routed with no violation. Release-4 (e74035a, the one-call build of
+       release 1.2, whose database equals release-2's byte for byte) gave
+       the same figures in its own sign-off. Earlier grids gave 3.52%/3.97%
        (backend-2) and 2.72%/3.18% (backend-3); release-1's own IR check
        did not run (supply pins of the located buffers on no net).
    * - R8
@@ -128,7 +130,7 @@ Findings on the first plan
        route with no pin-access error
      - closed: 19 macros, none turned (flow-place-5, floorplan-backend-3),
        routed with no violation and no pin-access error (backend-2,
-       backend-3)
+       backend-3, release-4)
    * - minor
      - low
      - Scan chain 7 is clocked by ``apb_clk``, so timing its ports against
@@ -136,7 +138,10 @@ Findings on the first plan
      - Each scan port is timed against its chain's clock in ``func``.
      - sign-off timing of the ``func`` mode (backend-3)
      - closed: chain 7 ports timed against ``apb_clk``, sign-off sdc and
-       constrained pass (backend-2, backend-3)
+       constrained pass (backend-2, backend-3); in the hand-off views of
+       release-4 ``scan_in[7]`` and ``scan_out[7]`` have their arcs to
+       ``apb_clk`` in every model, and the hand-off SDCs time them against
+       ``apb_clk`` (``make check-views``)
 
 Findings of a second reading
 ----------------------------

@@ -9,57 +9,63 @@ edge. It is hardened flat in ASAP7 on the chip's M1-M7 stack, with 19 SRAM
 macros inside.
 
 Every measured figure below names its run in the last column of its table or
-in the sentence that gives it. The figures come from run release-2, the
-signed-off build. It was built from an empty build folder, at commit fdaddc2
-through detailed routing and at commit 928fd2f from the ECO on. Its
-``make signoff`` gave SIGNOFF PASS in both modes with 27 checks passing, and
-the release run of sign-off, with the lock and the record, passed 29. The
-hand-off views are those of release-2, and the items that still reach the
-chip are listed at the end. The pin map, the abstract's figures, the reference
-pins and the clock driver figures were read for these notes from the routed
-database, the views and the sign-off outputs of release-2, without a new flow
-run. The IR drop and the feed currents come from the static IR check of
-release-2's own sign-off.
+in the sentence that gives it. The figures come from run release-4, the build
+of release 1.2: one ``make signoff SIGNOFF_ARGS=--record`` of commit e74035a
+from an empty build folder, which gave SIGNOFF PASS in both modes with 27
+checks passing; the release run of sign-off, with the lock and the record,
+passed 29 (``runs/release-4.rst``). Its layout is that of release-2, the
+build of release 1.1: the final database, netlist, DEF and abstract are byte
+for byte the same files, and the GDS differs only in the dates written into
+its headers. The hand-off views are those of release-4, and the items that
+still reach the chip are listed at the end. The pin map, the abstract's
+figures and the clock driver figures were read for these notes from the
+routed database, the views and the sign-off outputs of release-2, without a
+flow run of their own; release-4's database is the same file. The IR drop and
+the feed currents come from the static IR check of release-2's sign-off;
+release-4's IR check wrote the same current and voltage files.
 
 Hand-off views
 --------------
 
-``make views`` writes every view from the final routed database of the block.
+``make views`` writes every view from the final routed database of the block,
+each corner in sessions of its own.
 
-==============  ======================  =========================================
-View            Format                  Content
-==============  ======================  =========================================
-layout          GDS                     M1 to M7 only. The SRAMs are empty
-                                        cells, because the kit has no layout for
-                                        them.
-abstract        LEF                     outline, signal pins on M4, M5 and M6,
-                                        supply pins on every M6 and M7 strap,
-                                        obstructions on M1 to M7
-netlist         Verilog                 final netlist with the scan chains
-                                        stitched, without fill and tap cells
-placement       DEF                     the routed block
-timing model    Liberty, one a corner   ``slow`` (SS, 0.63 V, 100 C),
-                                        ``typical`` (TT, 0.70 V, 25 C) and
-                                        ``fast`` (FF, 0.77 V, 0 C), ``func``
-                                        mode only
-parasitics      SPEF, one a corner      the same extraction in every corner,
-                                        because the kit has one set of rules
-constraints     SDC, ``func`` and       the block's own clocks, port budgets
-                ``shift``               and exceptions
-==============  ======================  =========================================
+==============  ========================  =========================================
+View            Format                    Content
+==============  ========================  =========================================
+layout          GDS                       M1 to M7 only. The SRAMs are empty
+                                          cells, because the kit has no layout for
+                                          them.
+abstract        LEF                       outline, signal pins on M4, M5 and M6,
+                                          supply pins on every M6 and M7 strap,
+                                          obstructions on M1 to M7
+netlist         Verilog                   final netlist with the scan chains
+                                          stitched, without fill and tap cells
+placement       DEF                       the routed block
+timing model    Liberty,                  ``gherla_epq_<corner>.lib`` (``func``)
+                a mode and a corner       and ``gherla_epq_shift_<corner>.lib``
+                                          (``shift``) for ``slow`` (SS, 0.63 V,
+                                          100 C), ``typical`` (TT, 0.70 V, 25 C)
+                                          and ``fast`` (FF, 0.77 V, 0 C)
+parasitics      SPEF, one a corner        the same extraction in every corner,
+                                          because the kit has one set of rules
+constraints     SDC, a mode and a         ``gherla_epq_<mode>_<corner>.sdc``: the
+                corner                    block's clocks, port budgets with their
+                                          reference pins, drivers, loads, derates,
+                                          case values and exceptions, with nothing
+                                          to source
+==============  ========================  =========================================
 
 The SRAM macros have only a typical timing view, which the block's timing
 derates by 10%. Figures that rest on it are estimates.
 
-In release-2 every M6 and M7 strap of the grid is 0.544 um wide. The abstract gives ``VDD``
+Every M6 and M7 strap of the grid is 0.544 um wide. The abstract gives ``VDD``
 supply pins on 10 M6 and 36 M7 straps and ``VSS`` on 19 M6 and 37 M7 straps,
-and the models give ``VDD`` and ``VSS`` as pg_pins. ``make check-views``, part
-of ``make signoff``, holds the abstract and the models to the routed block,
-and it passed in release-2 with no miss.
-
-The block's SDC files source the sign-off tool's port-budget script
-(``/opt/signoff/sdc.tcl``) to find the reference pin of each clock (see
-Clocks). A tool that reads them outside this flow needs that file.
+and the models give ``VDD`` and ``VSS`` as pg_pins (release-2, the same
+layout as release-4). ``make check-views``, part of ``make signoff``, holds
+the abstract, the models and the SDCs to the routed block and to the rules
+of the sections Constraints and Timing model below, and compares each SDC's
+timing in a timer of its own. It passed in release-4 with no miss.
 
 Grid track share
 ~~~~~~~~~~~~~~~~
@@ -74,8 +80,8 @@ limit. The figure with the plain minimum spacing is printed beside it.
 =====  =====  ===============  ===============  =========
 Layer  Limit  Width-dependent  Minimum spacing  Run
 =====  =====  ===============  ===============  =========
-M6     12%    11.63%           9.51%            release-2
-M7     20%    19.58%           16.02%           release-2
+M6     12%    11.63%           9.51%            release-4
+M7     20%    19.58%           16.02%           release-4
 =====  =====  ===============  ===============  =========
 
 Outline and stack
@@ -190,12 +196,12 @@ All values in ps:
 ========  ======  =========  =====  =====  =====  =====  =========  =========
 Clock     Corner  Registers  Min    Mean   Max    Skew   Port skew  Run
 ========  ======  =========  =====  =====  =====  =====  =========  =========
-core_clk  SS      5,423      288.7  309.2  349.7  61.0   40.4       release-2
-core_clk  TT      5,423      216.2  233.2  266.6  50.4   32.8       release-2
-core_clk  FF      5,423      174.5  190.7  220.4  45.9   28.2       release-2
-apb_clk   SS      90         76.8   81.7   86.8   10.0   5.1        release-2
-apb_clk   TT      90         56.7   62.1   67.3   10.6   5.4        release-2
-apb_clk   FF      90         45.8   51.5   56.8   11.0   5.7        release-2
+core_clk  SS      5,423      288.7  309.2  349.7  61.0   40.4       release-4
+core_clk  TT      5,423      216.2  233.2  266.6  50.4   32.8       release-4
+core_clk  FF      5,423      174.5  190.7  220.4  45.9   28.2       release-4
+apb_clk   SS      90         76.8   81.7   86.8   10.0   5.1        release-4
+apb_clk   TT      90         56.7   62.1   67.3   10.6   5.4        release-4
+apb_clk   FF      90         45.8   51.5   56.8   11.0   5.7        release-4
 ========  ======  =========  =====  =====  =====  =====  =========  =========
 
 The register skew of ``core_clk`` misses the block's own 30 ps target at SS.
@@ -206,10 +212,10 @@ Port budgets and the reference pin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The port budgets are given in the interface document, section Port timing.
-The block's SDC sets each input and output delay with ``-reference_pin`` on
-one register clock pin of its clock. At each corner that script picks
-a register whose arrival is nearest the mean of the table above (at SS in
-release-2, 309.2 ps for the ``core_clk`` reference and 81.6 ps for the
+The hand-off SDCs set each input and output delay with ``-reference_pin`` on
+one register clock pin of its clock. At each corner the flow's port-budget
+script picks a register whose arrival is nearest the mean of the table above
+(at SS, 309.2 ps for the ``core_clk`` reference and 81.6 ps for the
 ``apb_clk`` reference). A budget therefore counts from the moment the clock
 edge reaches the block's registers, not from the edge at the block's clock
 pin. At SS, for example, an ``npu_`` input with its 364 ps budget must be
@@ -228,78 +234,201 @@ For the chip this means:
   ``core_clk``). A chip tree balanced at SS keeps the balance at TT and FF
   only as far as its own delays scale with the block's.
 
-The reference pins that sign-off used in release-2:
+The reference pins differ by corner but not by mode. Each hand-off SDC names
+them in its header and in every port delay; sign-off chose the same pins in
+both modes:
 
 ======  ======================================================  ===========================================  =========
 Corner  ``core_clk``                                            ``apb_clk``                                  Run
 ======  ======================================================  ===========================================  =========
-SS      ``u_weight_store.group1_weights[214]$_DFF_P_/CLK``      ``u_apb_slave.prdata[8]$_DFFE_PP_/CLK``      release-2
-TT      ``u_regfile.weight_staging_q[162]$_DFFE_PP_/CLK``       ``u_apb_slave.prdata[8]$_DFFE_PP_/CLK``      release-2
-FF      ``u_regfile.weight_staging_q[168]$_DFFE_PP_/CLK``       ``u_apb_slave.prdata[10]$_DFFE_PP_/CLK``     release-2
+SS      ``u_weight_store.group1_weights[214]$_DFF_P_/CLK``      ``u_apb_slave.prdata[8]$_DFFE_PP_/CLK``      release-4
+TT      ``u_regfile.weight_staging_q[162]$_DFFE_PP_/CLK``       ``u_apb_slave.prdata[8]$_DFFE_PP_/CLK``      release-4
+FF      ``u_regfile.weight_staging_q[168]$_DFFE_PP_/CLK``       ``u_apb_slave.prdata[10]$_DFFE_PP_/CLK``     release-4
 ======  ======================================================  ===========================================  =========
+
+Constraints
+-----------
+
+The hand-off SDCs, ``gherla_epq_<mode>_<corner>.sdc``, stand alone: each
+holds plain SDC commands on the block's own ports, pins, clocks and library
+cells, and sources, reads or opens nothing. ``flow/handoff_sdc.tcl`` writes
+each with ``write_sdc`` after reading the flow's SDC of the mode (which does
+source the sign-off tool's port-budget script) on the final database with
+the corner's SPEF, so each holds every clock, uncertainty, derate, case
+value, driver, load, port delay and exception as the timer held them. Times
+are in ps and capacitances in fF, the units of the kit's Liberty. The header
+of each file gives the reference pins and the reason for each exception:
+
+- ``set_max_delay 909 -ignore_clock_latency`` and ``set_false_path -hold``
+  from ``core_rst_n`` and ``apb_rst_n`` to the first stage of their reset
+  synchronizers, since the resets are asynchronous at the pins;
+- the same pair from ``apb_clk`` to the request synchronizer and the held
+  request fields of ``u_regfile``, and from ``core_clk`` to the acknowledge
+  and interrupt synchronizers and the held response of ``u_apb_slave``, since
+  the clocks are unrelated (design plan, section Clocks; the sign-off
+  crossings check holds the synchronizers and the qualification).
+
+``make check-views`` reads each hand-off SDC in OpenSTA in a session of its
+own, with only the hand-off netlist, the kit's Liberty of the corner and the
+hand-off SPEF, and compares setup and hold WNS and TNS with the flow's own
+timing summary of the same database (``flow/handoff_sdc.tcl``, OpenROAD with
+the flow's SDC). The limit is 0.5 ps. Sign-off's figures of the same build
+stand beside them.
+
+WNS in ps; every TNS is 0 in all three columns:
+
+=====  ======  ===========  ===============  ===============  ==========  ==============  ==============  =========
+Mode   Corner  Setup, flow  Setup, hand-off  Setup, sign-off  Hold, flow  Hold, hand-off  Hold, sign-off  Run
+=====  ======  ===========  ===============  ===============  ==========  ==============  ==============  =========
+func   SS      +0.989       +0.989           +0.989           +15.903     +15.903         +15.903         release-4
+func   TT      +93.290      +93.290          +93.290          +10.905     +10.905         +10.905         release-4
+func   FF      +143.594     +143.594         +143.594         +3.998      +3.998          +3.998          release-4
+shift  SS      +655.448     +655.448         +655.448         +26.788     +26.788         +15.903         release-4
+shift  TT      +738.437     +738.437         +738.437         +14.094     +14.094         +10.905         release-4
+shift  FF      +785.476     +785.476         +785.476         +6.080      +6.080          +3.998          release-4
+=====  ======  ===========  ===============  ===============  ==========  ==============  ==============  =========
+
+The hand-off SDCs agree with the flow to 0.000 ps in every figure. In
+``shift`` mode both read more hold slack than sign-off. With ``scan_en`` held
+at 1, OpenSTA passes no rising edge through a clock gate of the kit's
+Liberty, whose clock arc carries the condition ``(ENA) + (!ENA * SE)``, so
+the registers behind the gates are not timed in ``shift`` mode by the flow,
+by the comparison, or by a chip that times the hand-off SDC in OpenSTA with
+the kit's Liberty (for example, ``u_weight_store.group1_weights[214]`` has no
+path). Sign-off reads a copy of the kit's sequential Liberty without that
+condition and times them; its figures are the block's ``shift`` timing. A
+chip timer that passes the clock through the held-open gates should read
+sign-off's figures.
+
+The flow's ``shift`` SDC holds ``scan_en`` at 1 only after the reference
+pins are chosen, so that the registers behind the gates count in the mean
+and the ``shift`` SDCs name the same pins as sign-off (commit e74035a; with
+the case value set first, the flow's session chose
+``readback_select[7]$_SDFFCE_PN0P_/CLK`` at SS, 11.4 ps later than
+sign-off's pin, in run views-r2).
 
 Timing model
 ------------
 
 The Liberty models are written by OpenROAD's ``write_timing_model`` on the
-final database with its extracted parasitics, one session a corner, in the
-``func`` mode. They are meant for the chip's own static timing, with the
-block as one cell. Every arc counts from the clock at the block's pin, so chip
-timing with the model needs no port budget.
+final database with its extracted parasitics and the hand-off SDC of the
+mode and corner, one session a corner, and finished by
+``scripts/finish_model.py`` (``flow/README.rst``, Hand-off views). They are
+meant for the chip's own static timing, with the block as one cell. Every
+arc counts from the clock at the block's pin, so chip timing with the model
+needs no port budget.
 
-The model contains these arcs:
+``gherla_epq_<corner>.lib`` is the ``func`` model. It contains:
 
-- Setup and hold to the rising edge of the port's clock for every data input.
-  ``scan_in[7]`` is on ``apb_clk`` with chain 7, and the other scan inputs
-  are on ``core_clk``.
-- Clock to output on the rising edge for every output.
-- A setup arc without hold for ``core_rst_n`` and ``apb_rst_n``. It comes
-  from the SDC's bound on the reset pins, not from a synchronous use.
-- A min and a max clock tree path on ``core_clk`` and ``apb_clk``.
+- setup and hold to the rising edge of the port's clock for every data input
+  (``scan_in[7]`` on ``apb_clk`` with chain 7, the other scan inputs on
+  ``core_clk``);
+- clock to output on the rising edge for every output, as tables over the
+  output load;
+- a min and a max clock tree path on ``core_clk`` and ``apb_clk``;
+- no arc on ``core_rst_n`` and ``apb_rst_n`` (see Resets in the model below),
+  on ``scan_en``, which ``func`` holds at 0, and on ``apb_paddr[1:0]``, which
+  the block does not read.
 
-There is no combinational arc, since no input reaches an output without a
-register. ``VDD`` and ``VSS`` are pg_pins with a voltage map at the corner's
-voltage. ``scan_en`` and ``apb_paddr[1:0]`` have no arc, because ``scan_en``
-is held at 0 in ``func`` and the two address bits are not read.
+``gherla_epq_shift_<corner>.lib`` is the ``shift`` model, for the chip's scan
+integration. It is written with both clocks at 10 ns and ``scan_en`` timed as
+an input of both clocks rather than held, so that it carries setup and hold
+arcs of ``scan_en`` to ``core_clk`` and ``apb_clk`` (to the scan flops' SE
+pins and the clock gates' SE pins), as well as setup and hold of every
+``scan_in`` bit and clock to output of every ``scan_out`` bit. With
+``scan_en`` free, the clock gates pass the clock in the model, so the
+registers behind them are in its arcs.
 
-The model leaves out the following, and the chip must cover each some other
-way:
+At SS, ``scan_en`` must be stable 1,656.5 ps before the rising edge of
+``core_clk`` at the block's pin and stay 252.8 ps after it, and 1,281.7 ps
+before the rising edge of ``apb_clk`` (the larger of rise and fall, release-4);
+the test controller must allow for that when it switches between shift and
+capture.
+
+There is no combinational arc in either model, since no input reaches an
+output without a register. ``VDD`` and ``VSS`` are pg_pins with a voltage map
+at the corner's voltage.
+
+Limits at the pins
+~~~~~~~~~~~~~~~~~~
+
+Every input carries ``max_transition`` and every output ``max_capacitance``,
+per corner, from the limits that the block was signed off with:
+
+- Inputs: the transition that the SDC's input driver (BUFx4 of the kit)
+  gives at the pin with the pin's load, rounded up to 0.1 ps. The block's
+  internal paths from each input were signed off with that transition. The
+  Liberty limit of the first cells (320 ps) is far above it and does not
+  bind.
+- Outputs: the Liberty ``max_capacitance`` of the cell that drives the pin
+  (92.16 fF for every output driver) less the block's own capacitance on the
+  net, at most the largest load of the model's tables (92.16 fF). The SDC's
+  10 fF load is what the port budgets were signed off with; the model's
+  clock-to-output tables give the delay and transition at other loads up to
+  the limit.
+
+=======  ===========================  =============================  =========
+Corner   ``max_transition``, inputs   ``max_capacitance``, outputs   Run
+=======  ===========================  =============================  =========
+SS       11.6 to 34.8 ps              88.64 to 91.97 fF              release-4
+TT       7.4 to 23.8 ps               88.64 to 91.97 fF              release-4
+FF       5.6 to 17.9 ps               88.64 to 91.97 fF              release-4
+=======  ===========================  =============================  =========
+
+``write_timing_model`` writes each setup and hold value as one number, taken
+at the input transition of its session. The flow writes each model twice,
+with 0 ps at every input and with every input at its limit, and keeps the
+larger of the two values of every setup and hold, so that each check holds
+for any transition up to the limit. The other arcs (clock to output, clock
+tree paths) are those at the limit; between 0 ps and the limit they differ
+by at most 9.2, 5.9 and 4.0 ps at SS, TT and FF (a minimum clock tree path),
+and the checks by at most 4.4, 2.5 and 1.6 ps (``model_<mode>_<corner>.txt``
+in the views, release-4). A chip that drives an input
+more slowly than its limit must time that port from the block's netlist.
+
+Resets in the model
+~~~~~~~~~~~~~~~~~~~
+
+``core_rst_n`` and ``apb_rst_n`` have no timing arc in either model: they are
+asynchronous inputs, and each passes a two-flop synchronizer in its own clock
+domain before it acts (section Resets). The block's own constraint on them is
+in the hand-off SDC: ``set_max_delay 909 -ignore_clock_latency`` from the pin
+to the first synchronizer stage, with no hold check. The chip needs no
+recovery or removal check at the block's pin; it must only meet each reset's
+minimum assertion length (section Resets) and deliver the reset within the
+bound above, which the block's own wire to the first stage already meets
+(sign-off, release-4).
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Power. The files carry no power tables. The block's power is 95.5 mW at TT
-  on the workload run (release-2 sign-off), 69.5 mW of it in the SRAMs.
-- The ``shift`` mode. Shift timing across the block needs the block's
-  netlist, parasitics and ``shift`` SDC.
+  on the workload run (release-4 sign-off), 69.5 mW of it in the SRAMs.
 - Paths inside the block. They are the block's own sign-off, and its SRAM
   paths are estimates, because the SRAM timing comes from typical-only views
   derated by 10%.
 - Source latency. It is set to 0 before the model is written, because
   ``write_timing_model`` would count it into every arc. The chip adds its own.
-- Input drivers. The model is written from the ``func`` SDC without its
-  BUFx4 driving cell, which would also be counted into every arc. The chip's
-  own drivers are timed by the chip.
-- Limits on slew and load at the pins. None are written.
-- The asynchronous nature of the resets. Chip timing should not hold the
-  resets to the setup arc as if they were synchronous, because each passes a
-  two-flop synchronizer inside the block.
+- Input drivers. The models are written without the SDC's BUFx4 driving
+  cell, which would also be counted into every arc, and with the input
+  transition set instead.
 
-The clock tree paths of the model are measured from the block's pin without
-an input driver and with the SDC's derates. They differ from the means of the
-clock table, which are midpoints and include the BUFx4 driver. On the
-release-2 database at SS that driver moves the earliest ``core_clk``
-register arrival by 14.9 ps and the latest by 17.7 ps, and those of
-``apb_clk`` by 16.0 and 18.2 ps.
+The clock tree paths of the ``func`` model are measured from the block's pin
+at the pin's transition limit, without an input driver and with the SDC's
+derates. They differ from the means of the clock table, which are midpoints
+and include the BUFx4 driver's delay.
 
 Tree paths in ps (rise / fall), capacitance in fF:
 
 ========  ======  ===============  ===============  ===========  =========
 Clock     Corner  Min tree path    Max tree path    Capacitance  Run
 ========  ======  ===============  ===============  ===========  =========
-core_clk  SS      230.8 / 243.9    342.2 / 365.9    6.50         release-2
-core_clk  TT      171.8 / 177.4    261.9 / 275.9    6.68         release-2
-core_clk  FF      138.5 / 141.2    219.2 / 232.7    6.96         release-2
-apb_clk   SS      56.9 / 58.7      73.0 / 75.6      8.05         release-2
-apb_clk   TT      44.6 / 46.0      59.6 / 62.5      8.23         release-2
-apb_clk   FF      37.9 / 39.1      52.4 / 55.4      8.51         release-2
+core_clk  SS      238.9 / 252.7    350.2 / 374.7    6.50         release-4
+core_clk  TT      176.6 / 183.2    266.6 / 281.6    6.68         release-4
+core_clk  FF      141.6 / 145.2    222.1 / 236.6    6.96         release-4
+apb_clk   SS      64.2 / 67.9      80.0 / 84.4      8.05         release-4
+apb_clk   TT      48.7 / 51.9      63.5 / 68.0      8.23         release-4
+apb_clk   FF      40.2 / 42.6      54.4 / 58.7      8.51         release-4
 ========  ======  ===============  ===============  ===========  =========
 
 Supplies
@@ -449,14 +578,14 @@ release-2 passed every chain with them.
 =====  ========  =====  =======  =============  ==============  =========
 Chain  Clock     Flops  Inverts  ``scan_in`` x  ``scan_out`` x  Run
 =====  ========  =====  =======  =============  ==============  =========
-0      core_clk  775    yes      31.596         69.132          release-2
-1      core_clk  775    yes      69.324         82.764          release-2
-2      core_clk  775    yes      92.364         93.708          release-2
-3      core_clk  775    yes      96.396         103.020         release-2
-4      core_clk  775    yes      105.804        117.228         release-2
-5      core_clk  774    no       117.036        126.828         release-2
-6      core_clk  774    no       165.516        253.644         release-2
-7      apb_clk   90     no       125.964        149.292         release-2
+0      core_clk  775    yes      31.596         69.132          release-4
+1      core_clk  775    yes      69.324         82.764          release-4
+2      core_clk  775    yes      92.364         93.708          release-4
+3      core_clk  775    yes      96.396         103.020         release-4
+4      core_clk  775    yes      105.804        117.228         release-4
+5      core_clk  774    no       117.036        126.828         release-4
+6      core_clk  774    no       165.516        253.644         release-4
+7      apb_clk   90     no       125.964        149.292         release-4
 =====  ========  =====  =======  =============  ==============  =========
 
 The ``shift`` SDC runs both clocks at 10 ns, holds ``scan_en`` at 1 and gives
@@ -465,17 +594,18 @@ every data port 4 ns each way against the mean arrival of its own clock. In
 interface document, section Port timing. ``scan_en`` also drives the test
 enable of every clock gate.
 
-Neither mode times ``scan_en`` itself, because each holds it constant. The
-test controller must let it settle across the block before the next clock
-edge after it changes, and that settling time is not measured. There is no
-capture mode, so capture at the functional clock rate is not timed beyond
-the ``func`` mode.
+Neither sign-off mode times ``scan_en`` itself, because each holds it
+constant. The ``shift`` timing model (section Timing model) times it as an
+input of both clocks at 10 ns and gives its setup and hold at the block's
+pin; that is a figure of the model, not of sign-off. There is no capture
+mode, so capture at the functional clock rate is not timed beyond the
+``func`` mode.
 
 Open items at hand-off
 ----------------------
 
-Release-2 signs off in both modes, with no routing violation and every
-supply pin on its net. These items of release-2 still reach the chip:
+Release-4 signs off in both modes, with no routing violation and every
+supply pin on its net. These items still reach the chip:
 
 - Setup at SS holds by only 1.0 ps, on ``cdr_ready`` into
   ``u_coder_tx.stall``. The budget of ``cdr_ready`` counts from the mean
@@ -484,9 +614,20 @@ supply pin on its net. These items of release-2 still reach the chip:
 - The SRAM macros have only a typical timing view, derated by 10%. Every
   path through an SRAM, and the SRAM part of the power and IR figures, are
   estimates.
+- In ``shift`` mode, OpenSTA with the kit's Liberty does not time the
+  registers behind the clock gates when ``scan_en`` is held at 1 (section
+  Constraints). Sign-off times them; a chip that times the hand-off ``shift``
+  SDC in OpenSTA with the kit's Liberty does not.
+- Each input's ``max_transition`` is the transition that the SDC's BUFx4
+  driver gives, 5.6 to 34.8 ps over the corners. A chip that drives a pin
+  more slowly must time that port from the block's netlist.
+- Sign-off's DRC check ran on sampled windows of the die. Eleven draws
+  (release-4's own and ten seeds) covered 276 of its 486 windows with
+  no marker beyond a stock block's (``runs/drc-coverage.rst``); the rest of
+  the die has not been checked by the deck.
 
 The block also misses two clock targets of the plan (own clock report of
-release-2):
+release-4):
 
 - Register skew of ``core_clk`` is 61.0 ps at SS against 30 ps.
 - 12 of the 19 SRAM clock pins lead the register mean at SS by less than
@@ -500,7 +641,7 @@ README's table of results.
 
 The ECO has an optional clock balance (``ECO_CLOCK_BALANCE=1``) that pads
 early register groups and early SRAM clocks with buffers on the extracted
-arrivals. It is off by default and was off in release-2, so the hand-off
+arrivals. It is off by default and was off in release-4, so the hand-off
 views contain no such pads. Run release-3 built the block with it and did
 not sign off (one hold miss of 2.2 ps at SS). Its clock figures (42.0 ps of
 register skew at SS, six SRAM leads over 60 ps) therefore do not describe the

@@ -27,6 +27,9 @@ release-1      f4ad222   sign-off        +12.8   0      +4.1  0         0      5
 release-2      928fd2f   sign-off        +1.0    0      +4.0  0         0      5565  release-2.rst
 release-3      f65fb82   sign-off        +5.2    0      +0.4  0         0      5685  clock-balance.rst
 balance-2      8d2015c   ECO, probe      \-      \-     \-    \-        \-     \-    clock-balance.rst
+views-r2       da191d4   views           \-      \-     \-    \-        \-     \-    handoff-views.rst
+release-4      e74035a   sign-off        +1.0    0      +4.0  0         0      5565  release-4.rst
+drc-coverage   928fd2f   DRC, 10 seeds   \-      \-     \-    \-        0      \-    drc-coverage.rst
 =============  ========  ==============  ======  =====  ====  ========  =====  ====  ===================
 
 Runs 1 to 4 used RTL that was still changing and was not committed at the
@@ -57,3 +60,9 @@ release-2's build folder, and failed sign-off on one hold endpoint at SS
 (-2.2 ps). balance-2 is a second balance pass run as a probe on release-3's
 ECO database; its figures come from the own clock report and a timing
 probe on its extracted layout, not from sign-off.
+views-r2 wrote and checked the hand-off views of commit da191d4 on
+release-2's final database, before the release build used them. release-4
+is the build of release 1.2: one ``make signoff`` of a clean clone of
+e74035a, whose databases are byte for byte release-2's and whose GDS
+differs from release-2's only in header dates. drc-coverage ran sign-off's
+drc check with seeds 1 to 10 on release-2's GDS, the same layout.

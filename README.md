@@ -9,21 +9,21 @@ four 48-bit lane results a cycle to the range coder. It is one flat ASAP7 block,
 `gherla_epq`, with 19 SRAM macros, built for 1.1 GHz in the slow corner on a
 reduced M1-M7 metal stack.
 
-![Routed block (release-2), flops coloured by unit, other cells grey, SRAMs in blue, pins in orange](runs/layout-route.png)
+![Routed block (release-4), flops coloured by unit, other cells grey, SRAMs in blue, pins in orange](runs/layout-route.png)
 
-The block is **signed off**: run release-2 gave SIGNOFF PASS in both modes,
-`make signoff SIGNOFF_ARGS=--record` with 27 checks passing and
-`signoff run --release` with 29 (lock and record included). Release-2 built a
-clean clone with an empty build folder and an empty `HOME` at 12 threads: the
-stages from synthesis through detailed routing at commit fdaddc2 (about
-4,020 s), then, in the same checkout and build folder, the ECO, fill, GDS,
-views, the whole sign-off and every own check at commit 928fd2f (3,358 s).
-Make redoes a stage when the content of its inputs changes, and 928fd2f
-changed only the ECO script (`runs/release-2.rst` gives why). Every own check
-passes except the clock report: register skew is 61.0 ps at SS against the
-plan's 30 ps, and 12 of 19 SRAM clock leads lie outside the plan's 40 to
-60 ps. These are the plan's own clock targets, not sign-off limits; the
-attempts on them are listed below and in `signoff/pending`.
+The block is **signed off**: run release-4, the build of release 1.2 (tag
+`v1.2`, commit e74035a), was one uninterrupted `make signoff
+SIGNOFF_ARGS=--record` from a clean clone with an empty build folder and an
+empty `HOME` at 12 threads, in 7,623 s. It gave SIGNOFF PASS in both
+modes with 27 checks passing, and `signoff run --release` passed 29 (lock and
+record included). Its final database, netlist, DEF and abstract are byte for
+byte those of release-2, the build of release 1.1, and its GDS differs from
+release-2's only in the dates that KLayout writes into the headers
+(`scripts/gds_compare.py`). Every own check passes except the clock
+report: register skew is 61.0 ps at SS against the plan's 30 ps, and 12 of 19
+SRAM clock leads lie outside the plan's 40 to 60 ps. These are the plan's own
+clock targets, not sign-off limits; the attempts on them are listed below and
+in `signoff/pending`.
 
 The RTL is frozen at the RTL of commit 08d1d64, unchanged since. At freeze,
 synthesis gives 33,360 standard cells of 4,001.8 um2 and 19 SRAMs of
@@ -34,44 +34,87 @@ failing test.
 
 ## Targets and results
 
-Figures are those of run release-2 (commits fdaddc2 to detailed routing and
-928fd2f from the ECO on, RTL of 08d1d64), from its `make signoff
-SIGNOFF_ARGS=--record` (`runs/release-2.rst`, excerpts and drop maps in
-`runs/excerpts/release-2/`), unless the row says otherwise.
+Figures are those of run release-4 (commit e74035a, RTL of 08d1d64), from its
+`make signoff SIGNOFF_ARGS=--record` (`runs/release-4.rst`, excerpts and drop
+maps in `runs/excerpts/release-4/`), unless the row says otherwise.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C, 5% OCV, 27 ps) | 909 ps, WNS >= 0 | func +1.0 ps (worst endpoint `cdr_ready` into `u_coder_tx.stall`), TNS 0; shift +655.4 ps | 928fd2f, release-2 |
-| Setup at TT and FF | >= 0 | func +93.3 / +143.6 ps; shift +738.4 / +785.5 ps | 928fd2f, release-2 |
-| Hold at SS, TT and FF (8 ps uncertainty) | >= 0 | +15.9, +10.9, +4.0 ps in both modes | 928fd2f, release-2 |
-| Register clock skew at SS (own report) | < 30 ps | 61.0 ps, insertion 309.2 ps mean (miss); TT 50.4, FF 45.9 ps; sign-off port skew 40.4 ps (limit 45.45) | 928fd2f, release-2 |
-| SRAM clock lead at SS (own report) | 40 to 60 ps | 7 of 19 within; the eight CDF macros 23.5 to 37.0 ps and the four bank 1 tile-buffer macros 29.9 to 30.4 ps (miss) | 928fd2f, release-2 |
-| Clock-pin slew at TT (sign-off) | <= 60 ps | 24.2 ps | 928fd2f, release-2 |
-| Slew, capacitance and fanout, Liberty limits (sign-off) | none over | none over in either mode | 928fd2f, release-2 |
-| Routing | no overflow, no violation | overflow 0 (15.17% usage), M2 to M7 only; 0 router violations (detailed route and ECO) | fdaddc2 / 928fd2f, release-2 |
-| LVS (sign-off) | pass | 7 of 7 items pass | 928fd2f, release-2 |
-| DRC (sign-off, kit deck on sampled windows) | no marker beyond a stock block's | 0 (98 of 486 windows) | 928fd2f, release-2 |
-| Supply pins of every cell on their net (sign-off grid) | all | all (7 of 7 items) | 928fd2f, release-2 |
-| Static IR drop per rail (sign-off) | <= 3% | VDD 2.48%, VSS 2.68% (drop maps in `runs/excerpts/release-2/`) | 928fd2f, release-2 |
-| Power (sign-off, workload at TT) | reported | 95.5 mW, 69.5 mW of it in the SRAMs | 928fd2f, release-2 |
-| Tile throughput (`FIGURE tile_cycles`) | <= 544 cycles | 514 | 928fd2f, release-2 bench |
-| Latency, tile-buffer read to coder port | <= 11 cycles | 9 for all 512 slots of a tile | 928fd2f, release-2, `make check-latency` |
-| Outline | 3:2, 52% at the start | core 262.44 x 174.96 um, die 268.92 x 179.28 um, 52.35% at global placement | fdaddc2, release-2, `scripts/check_floorplan.tcl` |
-| Grid share of M7 tracks (width-dependent spacing) | <= 20% | 19.58% (16.02% with the minimum spacing) | 928fd2f, release-2, `scripts/track_share.tcl` |
-| Grid share of M6 tracks (width-dependent spacing) | <= 12% | 11.63% (9.51% with the minimum spacing) | 928fd2f, release-2, `scripts/track_share.tcl` |
-| SLVT share of cells | <= 35% | 14.63% of 40,479 cells | 928fd2f, release-2, `make check-slvt` |
-| Placed instances | about 48,000 | 48,506 (40,479 cells, 8,008 taps, 19 SRAMs; fill not counted), 54.3% utilization | 928fd2f, release-2 |
-| Nothing above M7 | none | none in the GDS and the LEF abstract (`scripts/stack_check.py`) | 928fd2f, release-2 |
-| Hand-off views: ports, directions, bus widths, pin edges and layers | match the routed block | pass (`make check-views`, 0 misses) | 928fd2f, release-2 |
-| Bench, coverage, mutants, equivalence, gate-level simulation | pass | all pass (lines 99.1%, branches 99.1%, mutants 96.7%) | 928fd2f, release-2 |
-| Scan shift through every chain of the final netlist | pass | 8 chains (775 x5, 774 x2, 90) | 928fd2f, release-2, `make scan-sim` |
-| Control outputs known after reset (Icarus, four-state) | no X or Z | none | 928fd2f, release-2, `make four-state` |
+| Core clock, setup at SS (0.63 V, 100 C, 5% OCV, 27 ps) | 909 ps, WNS >= 0 | func +1.0 ps (worst endpoint `cdr_ready` into `u_coder_tx.stall`), TNS 0; shift +655.4 ps | e74035a, release-4 |
+| Setup at TT and FF | >= 0 | func +93.3 / +143.6 ps; shift +738.4 / +785.5 ps | e74035a, release-4 |
+| Hold at SS, TT and FF (8 ps uncertainty) | >= 0 | +15.9, +10.9, +4.0 ps in both modes | e74035a, release-4 |
+| Register clock skew at SS (own report) | < 30 ps | 61.0 ps, insertion 309.2 ps mean (miss); TT 50.4, FF 45.9 ps; sign-off port skew 40.4 ps (limit 45.45) | e74035a, release-4 |
+| SRAM clock lead at SS (own report) | 40 to 60 ps | 7 of 19 within; the eight CDF macros 23.5 to 37.0 ps and the four bank 1 tile-buffer macros 29.9 to 30.4 ps (miss) | e74035a, release-4 |
+| Clock-pin slew at TT (sign-off) | <= 60 ps | 24.2 ps | e74035a, release-4 |
+| Slew, capacitance and fanout, Liberty limits (sign-off) | none over | none over in either mode | e74035a, release-4 |
+| Routing | no overflow, no violation | overflow 0 (15.17% usage), M2 to M7 only; 0 router violations (detailed route and ECO) | e74035a, release-4 |
+| LVS (sign-off) | pass | 7 of 7 items pass | e74035a, release-4 |
+| DRC (sign-off, kit deck on sampled windows) | no marker beyond a stock block's | 0 (98 of 486 windows) | e74035a, release-4 |
+| DRC over further draws of windows (sign-off `--only drc --seed 1` to `10` on the same layout) | no marker beyond a stock block's | 0 in each; 276 of 486 windows drawn at least once over the 11 draws | release-2's layout (the same as release-4's), drc-coverage |
+| Supply pins of every cell on their net (sign-off grid) | all | all (7 of 7 items) | e74035a, release-4 |
+| Static IR drop per rail (sign-off) | <= 3% | VDD 2.48%, VSS 2.68% (drop maps in `runs/excerpts/release-4/`) | e74035a, release-4 |
+| Power (sign-off, workload at TT) | reported | 95.5 mW, 69.5 mW of it in the SRAMs | e74035a, release-4 |
+| Tile throughput (`FIGURE tile_cycles`) | <= 544 cycles | 514 | e74035a, release-4 bench |
+| Latency, tile-buffer read to coder port | <= 11 cycles | 9 for all 512 slots of a tile | e74035a, release-4, `make check-latency` |
+| Outline | 3:2, 52% at the start | core 262.44 x 174.96 um, die 268.92 x 179.28 um, 52.35% at global placement | e74035a, release-4, `scripts/check_floorplan.tcl` |
+| Grid share of M7 tracks (width-dependent spacing) | <= 20% | 19.58% (16.02% with the minimum spacing) | e74035a, release-4, `scripts/track_share.tcl` |
+| Grid share of M6 tracks (width-dependent spacing) | <= 12% | 11.63% (9.51% with the minimum spacing) | e74035a, release-4, `scripts/track_share.tcl` |
+| SLVT share of cells | <= 35% | 14.63% of 40,479 cells | e74035a, release-4, `make check-slvt` |
+| Placed instances | about 48,000 | 48,506 (40,479 cells, 8,008 taps, 19 SRAMs; fill not counted), 54.3% utilization | e74035a, release-4 |
+| Nothing above M7 | none | none in the GDS and the LEF abstract (`scripts/stack_check.py`) | e74035a, release-4 |
+| Hand-off views: ports, directions, bus widths, pin edges and layers | match the routed block | pass (`make check-views`, 0 misses) | e74035a, release-4 |
+| Hand-off SDCs (6, a mode and a corner): nothing to source; setup and hold WNS and TNS in OpenSTA from the views alone against the flow's timing | within 0.5 ps | 0.000 ps in all 24 figures (`make check-views`) | e74035a, release-4 |
+| Hand-off Liberty (func and shift, 3 corners): `max_transition` on every input, `max_capacitance` on every output, no arc on the resets, scan-in, scan-out and scan-enable arcs in the shift models | all present | pass, 429 signal pins in each of 6 models (`make check-views`) | e74035a, release-4 |
+| Bench, coverage, mutants, equivalence, gate-level simulation | pass | all pass (lines 99.1%, branches 99.1%, mutants 96.7%) | e74035a, release-4 |
+| Scan shift through every chain of the final netlist | pass | 8 chains (775 x5, 774 x2, 90) | e74035a, release-4, `make scan-sim` |
+| Control outputs known after reset (Icarus, four-state) | no X or Z | none | e74035a, release-4, `make four-state` |
 
 Open items stand in `signoff/pending`. Each run is listed in `runs/index.rst`
 with its record. The SRAM timing rests on typical-only views, so the SRAM
-paths are estimates. The figures of release-1 are in `runs/release-1.rst`.
+paths are estimates. The figures of release-1 and release-2 are in
+`runs/release-1.rst` and `runs/release-2.rst`.
 Setup at SS has 1.0 ps of slack on `cdr_ready` into `u_coder_tx.stall`; the
-ten worst endpoints are in `runs/excerpts/release-2/worst10_setup_func_SS.txt`.
+ten worst endpoints are in `runs/excerpts/release-4/worst10_setup_func_SS.txt`.
+
+## Release 1.2
+
+Release 1.2 is tagged `v1.2` on commit e74035a, the commit that run release-4
+built in one call. It changes the hand-off views and nothing of the layout:
+
+- Hand-off SDCs that stand alone, one for each mode and corner
+  (`gherla_epq_<mode>_<corner>.sdc`), written by `write_sdc` with the
+  reference pins written out. Read in OpenSTA with only the netlist, the
+  kit's Liberty and the SPEF, each agrees with the flow's timing to 0.000 ps
+  in setup and hold WNS and TNS (`runs/release-4.rst`).
+- Liberty models with `max_transition` on every input and
+  `max_capacitance` on every output, no arc on the asynchronous resets, and
+  a `shift` model per corner with the scan-in, scan-out and scan-enable arcs
+  (`doc/integration.rst`, Timing model).
+- `make check-views` holds all of that and fails on each bad input tried
+  (`runs/handoff-views.rst`); unit tests in `tests/views`.
+- The `shift` SDC sets `scan_en` after the reference pins are chosen, so its
+  pins are sign-off's (commit e74035a).
+- DRC over further draws of sign-off's windows: seeds 1 to 10, 0 markers
+  beyond a stock block's, 276 of the 486 windows drawn at least once
+  with release-4's own draw (`runs/drc-coverage.rst`).
+
+| Step | Verdict |
+|---|---|
+| `make signoff SIGNOFF_ARGS=--record` (one call, clean clone, empty build folder and `HOME`) | SIGNOFF PASS, 27 checks passed; own checks all pass except the clock report, so make exits non-zero on that alone (`runs/excerpts/release-4/signoff.txt`, `clock_report.txt`) |
+| `signoff run ... --release` (own `--out`, on a clone beside the sign-off lock) | SIGNOFF PASS, 29 checks passed, lock and record included (`runs/excerpts/release-4/release.txt`) |
+
+Open at 1.2:
+
+- The plan's clock targets (register skew 61.0 ps at SS against 30 ps, 12
+  SRAM clock leads outside 40 to 60 ps), with the three attempts of release
+  1.1 unchanged (below).
+- Setup at SS holds by 1.0 ps on `cdr_ready` into `u_coder_tx.stall`.
+- In `shift` mode, OpenSTA with the kit's Liberty passes no rising edge
+  through a clock gate held open by `scan_en`, so the registers behind the
+  gates are not timed there; sign-off times them with its own copy of the
+  Liberty (`doc/integration.rst`, Constraints).
+- DRC: 210 of the 486 windows, which no draw reached, have not been
+  checked by the deck (123 of them lie mostly over SRAM macros).
 
 ## Release 1.1
 
@@ -139,7 +182,8 @@ The test command is
 
     make test
 
-It runs the model's unit tests, the latency and four-state simulations,
+It runs the model's unit tests, the unit tests of the hand-off view rules
+(`tests/views`), the latency and four-state simulations,
 `signoff run --only lock,design,bench,coverage,mutants` on the RTL, the flow
 through global placement (`make ci-flow`, which fails on an unconstrained
 endpoint, an unmatched constraint, an illegal macro or an unconnected supply),
@@ -150,7 +194,7 @@ Other targets: `make sim-all` (every bench run), `make synth`,
 `make synth-units` (cells by unit), `make place` (through placement with
 repair), `make cts`, `make groute`, `make route`, `make eco`, `make finish` and
 `make views` (clock tree to GDS and the hand-off views in `build/flow/views`:
-GDS, LEF, Liberty and SPEF by corner, netlist, DEF, SDC), `make picture`,
+GDS, LEF, netlist, DEF, SPEF by corner, Liberty and SDC by mode and corner), `make picture`,
 `make scan-sim` (scan shift simulation on the stitched netlist),
 `make ir-estimate`, `make check-slvt`, `make check-latency`,
 `make four-state`, `make clock-report`, `make check-floorplan`, `make check-views`
@@ -163,8 +207,8 @@ see `runs/clock-balance.rst`).
 `signoff` (options in `SIGNOFF_ARGS`, such as `--record`) and the project's
 own checks, and fails unless sign-off prints SIGNOFF PASS and every own check
 passes. From a clean checkout with an empty build folder it took 10,060 s
-at 12 threads in release-1; release-2 took about 4,020 s to detailed routing
-and 3,358 s from the ECO on. Every stage is redone when the content of its
+at 12 threads in release-1 and 7,623 s in release-4 (views, sign-off and
+own checks included). Every stage is redone when the content of its
 inputs changes. `build/` may be a link to a cache folder. Note that
 `make -n signoff` is no dry run: make still executes the recipe lines that
 call `$(MAKE)`, and that recipe runs the whole sign-off.
