@@ -265,7 +265,7 @@ of each file gives the reference pins and the reason for each exception:
 - the same pair from ``apb_clk`` to the request synchronizer and the held
   request fields of ``u_regfile``, and from ``core_clk`` to the acknowledge
   and interrupt synchronizers and the held response of ``u_apb_slave``, since
-  the clocks are unrelated (design plan, section Clocks; the sign-off
+  the clocks are unrelated (section Clocks; the sign-off
   crossings check holds the synchronizers and the qualification).
 
 ``make check-views`` reads each hand-off SDC in OpenSTA in a session of its
@@ -393,11 +393,10 @@ Resets in the model
 asynchronous inputs, and each passes a two-flop synchronizer in its own clock
 domain before it acts (section Resets). The block's own constraint on them is
 in the hand-off SDC: ``set_max_delay 909 -ignore_clock_latency`` from the pin
-to the first synchronizer stage, with no hold check. The chip needs no
-recovery or removal check at the block's pin; it must only meet each reset's
-minimum assertion length (section Resets) and deliver the reset within the
-bound above, which the block's own wire to the first stage already meets
-(sign-off, release-4).
+to the first synchronizer stage, with no hold check. That bound lies inside
+the block and is held by its sign-off (release-4). The chip needs no recovery
+or removal check at the block's pin; it must meet each reset's minimum
+assertion length (section Resets).
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
