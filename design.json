@@ -9,6 +9,7 @@
     "rtl/epq_sram_128x64.sv",
     "rtl/epq_sram_64x256.sv",
     "rtl/epq_apb_slave.sv",
+    "rtl/epq_revision_tie.sv",
     "rtl/epq_regfile.sv",
     "rtl/epq_npu_rx.sv",
     "rtl/epq_tile_buffer.sv",

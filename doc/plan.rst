@@ -746,6 +746,75 @@ Mode       ``scan_en``  core_clk    apb_clk
 ``shift``  held at 1    10 ns       10 ns
 =========  ===========  ==========  ==========
 
+Spare cells and metal revisions
+-------------------------------
+
+Once the base layers are out, every change to the block is made in metal. The
+base therefore carries spare cells for functional and timing fixes, and a
+version byte that a metal change alone can move, so that software can tell a
+metal revision from the base.
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+Every cluster holds the same 14 cells in two adjacent rows. The mix follows the
+cell mix of the synthesized netlist (run release-5: 33,151 cells), with more
+inverters and buffers than the netlist has, because a metal fix also needs them
+to adapt polarity (the scan flop has only QN) and to drive new long nets.
+
+=======================  ==================  =====  ==============================
+Function                 Cell                Count  Share in the netlist
+=======================  ==================  =====  ==============================
+flip-flop                SDFHx1 (LVT)        2      16.6% flops
+XNOR                     XNOR2x1             1      13.7% XOR and XNOR
+AOI, OAI                 AOI21x1, OAI21x1    1 + 1  26.5% AO, OA, AOI, OAI and MAJ
+NAND, NOR                NAND2x1, NOR2x1     2 + 1  22.7% NAND, NOR, AND and OR
+buffer                   BUFx2, BUFx4f       1 + 1  5.4%
+inverter                 INVx1, INVx3        1 + 1  14.9%
+tie                      TIELOx1, TIEHIx1    1 + 1  inputs of the cluster
+=======================  ==================  =====  ==============================
+
+Logic spares are RVT, so they add little leakage, and the flops are the LVT
+scan flop that the design uses. Every input is tied to the cluster's tie-low
+cell, the outputs are left open, and the tie-high cell is spare as well. The
+flops' clock pins are on the ``core_clk`` tree: with their clocks on a tie they
+would be unclocked registers to the flow's timing and to sign-off, and on the
+tree a metal change uses them without new clock wiring. Their scan enable and
+scan input are tied low, so they are in no chain, and the chain lengths are
+those of the design's own flops.
+
+The clusters stand on a lattice. Six rows of points are 29.16 um apart, with
+columns every 30 um west of the CDF columns, and the logic band between the
+tile-buffer rows gets a second set of points at the centres of the lattice
+cells. Each CDF channel and the coder strip gets a column of points on its
+centre line, and the gap between the two halves of the CDF columns gets a
+point over each column. A point that falls on a macro moves to the nearest
+free two-row slot within 15 um, and is dropped if there is none. This gives
+61 clusters (two points over back-to-back tile buffers are dropped), that is
+854 spare cells, or about 2% of the standard cells. A logic cell is then at
+most 25 um from a cluster, except where the macros leave no room (runs/
+release-5.rst gives the reach by unit).
+
+The clusters are created and fixed (``FIRM``) at the floorplan, before global
+placement. From the power grid stage on, every spare but the flops is kept
+(``dont_touch``), so that no repair resizes, buffers or removes them or their
+tie nets. The clock tree builder refuses a kept sink, so the flops are left
+free, and their fixed place, constant inputs and open output give repair
+nothing to change. Spare names begin with ``spare_``, as ``spare_c07_nand2_1``,
+and each cluster's tie net is ``spare_cNN_low``.
+
+Version byte
+~~~~~~~~~~~~
+
+The low byte of ``ID`` (0x01 in the base) is the metal revision. Each of its
+bits comes from its own tie cell in the RTL (``epq_revision_tie``), so that
+synthesis cannot fold the constant into the read path. The floorplan places a
+partner tie of the other value beside each of the eight, named
+``spare_revisionN``, and fixes all sixteen next to one cluster near the
+register file. A metal revision moves a bit's net from its tie to the partner,
+and ``ID`` then reads the new revision. The kit's tie cells are named in the
+RTL, as the clock gate is.
+
 Verification plan
 -----------------
 

@@ -206,6 +206,7 @@ signoff: views
 	$(MAKE) --no-print-directory check-latency || { echo "MISS latency"; status=1; }; \
 	$(MAKE) --no-print-directory four-state || { echo "MISS four-state"; status=1; }; \
 	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(FINAL).odb || { echo "MISS scan-sim"; status=1; }; \
+	$(MAKE) --no-print-directory spare-reach || { echo "MISS spare cells"; status=1; }; \
 	$(MAKE) --no-print-directory clock-report || { echo "MISS clock-report"; status=1; }; \
 	exit $$status
 

@@ -12,3 +12,14 @@ check-latency:
 
 four-state:
 	bash scripts/four_state_sim.sh
+
+# SPARE CELLS
+# The reach of the spare clusters from every logic cell, and each spare
+# against the place, master and orientation that the floorplan fixed.
+REACH_DB = $(if $(filter command line environment,$(origin CHECK_DB)),$(CHECK_DB),$(FLOW_BUILD)/10_final.odb)
+
+.PHONY: spare-reach
+spare-reach:
+	mkdir -p $(FLOW_BUILD)/reports
+	CHECK_DB=$(REACH_DB) FLOORPLAN_DB=$(FLOW_BUILD)/2_floorplan.odb REACH_REPORT=$(FLOW_BUILD)/reports/spare_reach.txt \
+		openroad -python -exit -no_init scripts/spare_reach.py

@@ -134,6 +134,11 @@ tapcell -distance 25 \
   -halo_width_x 2 \
   -halo_width_y 2
 
+# SPARE CELLS
+# Clusters of spare gates and flops, fixed before placement, for metal-only
+# changes once the base layers are out.
+source $::env(SCRIPTS_DIR)/spare_cells.tcl
+
 # CHECKS
 source $::env(FLOW_DIR)/macro_checks.tcl
 

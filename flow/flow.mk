@@ -6,7 +6,7 @@ PLATFORM_BUILD ?= build/platform
 PLATFORM_DIR := $(abspath $(PLATFORM_BUILD))/asap7
 SDC_FILE ?= flow/constraints/gherla_epq_func.sdc
 NETLIST ?= $(FLOW_BUILD)/1_synth.v
-CORE_HEIGHT ?=
+CORE_HEIGHT ?= 174.96
 # The ECO's clock balance on the extracted arrivals: 0 (off, as in run
 # release-2) or 1 (flow/clock_balance.tcl, as in run release-3).
 ECO_CLOCK_BALANCE ?= 0
@@ -106,7 +106,7 @@ FLOW_REPORT = $(FLOW_ENV) FLOW_INPUT=$@ REPORT_NAME=$(1) \
 
 $(FLOW_BUILD)/floorplan.hash: $(PLATFORM_BUILD)/asap7.hash $(NETLIST) FORCE
 	@$(STAMP) $@ $(PLATFORM_BUILD)/asap7.hash $(NETLIST) $(SDC_FILE) flow/setup.tcl \
-		flow/floorplan.tcl flow/macro_checks.tcl scripts/scan_swap.tcl "CORE_HEIGHT=$(CORE_HEIGHT)"
+		flow/floorplan.tcl flow/macro_checks.tcl scripts/scan_swap.tcl scripts/spare_cells.tcl "CORE_HEIGHT=$(CORE_HEIGHT)"
 
 $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/floorplan.hash $(PLATFORM_BUILD)/asap7.done
 	$(call FLOW_RUN,floorplan,$(NETLIST))

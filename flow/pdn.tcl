@@ -26,6 +26,38 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# KEPT CELLS
+# Spares and revision ties are kept from here on, so that no repair resizes,
+# buffers or removes them. global_connect passes over kept cells, so the
+# supply pins must already be joined. The spare flops are left free, because
+# the clock tree builder stops on a kept sink (ODB-0370), and their fixed
+# placement, constant D and open output leave repair nothing to change.
+set kept_cells {}
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop* [$inst getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]] || [string match *g_revision* [$inst getName]]} {
+    lappend kept_cells $inst
+  }
+}
+foreach inst $kept_cells {
+  foreach pin {VDD VSS} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $pin} {
+      fail_stage "$pin of [$inst getName] is not on its supply net"
+    }
+  }
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      $net setDoNotTouch 1
+    }
+  }
+}
+puts "kept cells: [llength $kept_cells]"
+
 # FEED LATTICE
 # The chip feeds each rail on M7 at the points of a 50 um lattice, with VSS
 # offset by 25 um in x and y. The lattice is centred on the core, and the M6

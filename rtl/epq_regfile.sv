@@ -66,7 +66,7 @@ module epq_regfile (
   localparam logic [9:0] ADDR_WEIGHT_ADDR = 10'h020;
   localparam logic [6:0] ADDR_WEIGHT_DATA = 7'h05;   // 0x0A0 to 0x0BC, paddr[11:5]
 
-  localparam logic [31:0] ID_VALUE = 32'h4550_5101;
+  localparam logic [31:0] ID_VALUE = 32'h4550_5101;   // [7:0] is the base revision
 
   localparam logic [1:0] LOADER_HALTED = 2'd0;
 
@@ -269,6 +269,19 @@ module epq_regfile (
       memory_count_q <= memory_count_q + 2'd1;
   end
 
+  // METAL REVISION
+  // Each bit of the version byte comes from its own tie cell, which a metal-only
+  // change can move to the partner tie that the flow places beside it.
+  logic [7:0] revision;
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_revision
+    epq_revision_tie #(
+      .VALUE (ID_VALUE[bit_index])
+    ) u_revision_tie (
+      .value (revision[bit_index])
+    );
+  end
+
   // RESPONSE
   // Not reset, and loaded only when a request is answered, so an acknowledge that the APB side
   // has already sampled keeps its own response across a core reset.
@@ -277,7 +290,7 @@ module epq_regfile (
 
   always_comb begin
     register_rdata = 32'd0;
-    if (hit_id)          register_rdata = ID_VALUE;
+    if (hit_id)          register_rdata = {ID_VALUE[31:8], revision};
     if (hit_channels)    register_rdata[8:0] = channels_q;
     if (hit_status)      register_rdata[12:0] = {next_octet, 4'd0, stop_pending, engine_busy, loader_state};
     if (hit_events)      register_rdata[2:0] = events_q;

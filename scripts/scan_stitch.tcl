@@ -13,6 +13,9 @@ set synchronizers(apb_clk) 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
+  if {[string match spare_* $name]} {
+    continue
+  }
   if {[regexp {^(DFF|DHL|DLL|SDFL)} $master]} {
     puts "scan stitch: $name ($master) is not a rising-edge scan flop"
     incr scan_faults
