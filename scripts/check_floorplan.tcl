@@ -335,15 +335,18 @@ proc clock_source {iterm} {
   return $source
 }
 
-# Registers with and without a scan input
+# Registers with and without a scan input. Spare flops stay out of the chains.
 set flops {}
 set plain_flops {}
+set spare_flops {}
 foreach inst $cells {
   set master [$inst getMaster]
   if {![$master isSequential]} {
     continue
   }
-  if {[$master findMTerm SI] ne "NULL"} {
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_flops $inst
+  } elseif {[$master findMTerm SI] ne "NULL"} {
     lappend flops $inst
   } elseif {[$master findMTerm D] ne "NULL"} {
     lappend plain_flops $inst
@@ -403,13 +406,23 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
   lappend lengths $length
 }
-set loose [expr {[llength $flops] - [dict size $on_chain]}]
+set loose 0
+foreach inst $flops {
+  if {![dict exists $on_chain [$inst getName]]} {
+    incr loose
+  }
+}
+foreach inst $spare_flops {
+  if {[dict exists $on_chain [$inst getName]]} {
+    lappend chain_faults "spare [$inst getName] is on a chain"
+  }
+}
 if {$stitched_inputs == 0} {
   report scan 0 "not stitched yet ([llength $flops] scan flops, [llength $plain_flops] plain flops)"
 } else {
   set scan_ok [expr {$chained == 8 && ![llength $chain_faults] && $loose == 0 && ![llength $plain_flops]}]
   report scan $scan_ok "$chained of 8 chains complete, lengths {$lengths}, [llength $plain_flops] plain flops,\
-    $loose scan flops off the chains[expr {[llength $chain_faults] ? ", [lrange $chain_faults 0 4]" : ""}]"
+    $loose scan flops off the chains, [llength $spare_flops] spare flops left out[expr {[llength $chain_faults] ? ", [lrange $chain_faults 0 4]" : ""}]"
 }
 
 puts "check_floorplan: $misses of 8 items missed on $::env(CHECK_DB)"
