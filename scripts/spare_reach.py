@@ -30,7 +30,7 @@ def centre(inst):
 
 # SPARES
 # A spare is free while every input is on its cluster's low tie and its
-# output drives nothing.
+# output drives nothing. A spare flop's clock is on the core_clk tree.
 clusters = collections.defaultdict(list)
 free = collections.defaultdict(list)
 spare_count = collections.Counter()
@@ -56,7 +56,7 @@ for inst in block.getInsts():
         mterm = iterm.getMTerm()
         if mterm.getSigType() in ("POWER", "GROUND"):
             continue
-        if mterm.getIoType() == "INPUT" and iterm.getNet() != low:
+        if mterm.getIoType() == "INPUT" and mterm.getName() != "CLK" and iterm.getNet() != low:
             is_free = False
         if mterm.getIoType() == "OUTPUT" and iterm.getNet() is not None:
             is_free = False
