@@ -10,6 +10,8 @@ include flow/scan.mk
 include flow/backend.mk
 include flow/ir.mk
 include flow/checks.mk
+include flow/metal_eco.mk
+include eco/trial.mk
 
 test:
 	bash scripts/run_tests.sh

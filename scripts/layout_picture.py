@@ -19,6 +19,7 @@ UNIT_COLOURS = {
 OTHER = (170, 170, 170)
 MACRO = (40, 70, 150)
 PIN = (255, 140, 0)
+SPARE = (0, 0, 0)
 
 
 def main(boxes_path, png_path, width):
@@ -44,6 +45,25 @@ def main(boxes_path, png_path, width):
     for kind, unit, *coords in rows:
         if kind == "macro":
             fill(list(map(int, coords)), MACRO)
+
+    # Each spare cluster in black, framed 2 um out
+    clusters = {}
+    for kind, unit, *coords in rows:
+        if kind == "spare":
+            box = list(map(int, coords))
+            fill(box, SPARE)
+            if unit in clusters:
+                old = clusters[unit]
+                clusters[unit] = [min(old[0], box[0]), min(old[1], box[1]), max(old[2], box[2]), max(old[3], box[3])]
+            else:
+                clusters[unit] = box
+    grow = int(2.0 / scale)
+    edge = int(0.9 / scale)
+    for box in clusters.values():
+        left, bottom, right, top = box[0] - grow, box[1] - grow, box[2] + grow, box[3] + grow
+        for side in ([left, bottom, right, bottom + edge], [left, top - edge, right, top],
+                     [left, bottom, left + edge, top], [right - edge, bottom, right, top]):
+            fill(side, SPARE)
     for kind, unit, *coords in rows:
         if kind == "pin":
             box = list(map(int, coords))

@@ -12,6 +12,9 @@ foreach inst [$block getInsts] {
     set kind macro
   } elseif {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} {
     continue
+  } elseif {[regexp {^spare_(c\d+|revision)} [$inst getName] -> cluster]} {
+    puts $out "spare $cluster [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    continue
   } else {
     set kind cell
   }

@@ -1,0 +1,249 @@
+source $::env(FLOW_DIR)/metal_eco_procs.tcl
+set platform $::env(PLATFORM_DIR)
+set work $::env(ECO_WORK)
+
+set changed [dict create]
+set list_file [open $work/changed_nets.txt]
+foreach name [split [string trim [read $list_file]] "\n"] {
+  dict set changed $name 1
+}
+close $list_file
+
+# SPLICE
+# The NETS entries of the changed nets in the routed scratch DEF replace
+# theirs in the patched DEF. Every other line of the patched DEF is kept.
+proc net_entries {path names} {
+  set entries [dict create]
+  set file [open $path]
+  set inside 0
+  set name ""
+  while {[gets $file line] >= 0} {
+    if {!$inside} {
+      set inside [string match "NETS *" $line]
+      continue
+    }
+    if {[string match "END NETS*" $line]} {
+      break
+    }
+    if {$name eq "" && [regexp {^\s*- (\S+)} $line -> candidate] && [dict exists $names $candidate]} {
+      set name $candidate
+    }
+    if {$name ne ""} {
+      dict append entries $name "$line\n"
+      if {[string index [string trimright $line] end] eq ";"} {
+        set name ""
+      }
+    }
+  }
+  close $file
+  return $entries
+}
+
+set routed [net_entries $work/routed.def $changed]
+foreach name [dict keys $changed] {
+  if {![dict exists $routed $name]} {
+    stop "changed net $name is not in the routed DEF"
+  }
+}
+
+set input [open $work/patched.def]
+set output [open $work/result.def w]
+set inside 0
+set skipping 0
+set spliced 0
+while {[gets $input line] >= 0} {
+  if {!$inside} {
+    set inside [string match "NETS *" $line]
+  } elseif {[string match "END NETS*" $line]} {
+    set inside 0
+  } elseif {!$skipping && [regexp {^\s*- (\S+)} $line -> name] && [dict exists $changed $name]} {
+    puts -nonewline $output [dict get $routed $name]
+    incr spliced
+    set skipping 1
+  }
+  if {$skipping} {
+    if {[string index [string trimright $line] end] eq ";"} {
+      set skipping 0
+    }
+    continue
+  }
+  puts $output $line
+}
+close $input
+close $output
+if {$spliced != [dict size $changed]} {
+  stop "$spliced of [dict size $changed] changed nets spliced"
+}
+
+# RESULT
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master {fakeram_256x64 fakeram_256x128 fakeram7_128x64 fakeram7_64x256} {
+  read_lef $platform/lef/$master.lef
+}
+read_def $work/result.def
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+set base_db [odb::dbDatabase_create]
+odb::read_db $base_db $::env(ECO_BASE)
+set base_block [[$base_db getChip] getBlock]
+set base_tech [$base_db getTech]
+
+# CELLS
+# DEF carries neither FIRM placement nor dont_touch, so both come back from
+# the base. Every cell, fill included, must stand as in the base.
+set missing 0
+set resized 0
+set moved 0
+foreach base_inst [$base_block getInsts] {
+  set inst [$block findInst [$base_inst getName]]
+  if {$inst eq "NULL"} {
+    incr missing
+    continue
+  }
+  if {[[$inst getMaster] getName] ne [[$base_inst getMaster] getName]} {
+    incr resized
+  }
+  if {[$inst getLocation] ne [$base_inst getLocation] || [$inst getOrient] ne [$base_inst getOrient]} {
+    incr moved
+  }
+  $inst setPlacementStatus [$base_inst getPlacementStatus]
+  $inst setDoNotTouch [$base_inst isDoNotTouch]
+}
+set added [expr {[llength [$block getInsts]] - [llength [$base_block getInsts]] + $missing}]
+puts "metal ECO: cells added $added, removed $missing, moved $moved, resized $resized, of [llength [$base_block getInsts]] with fill"
+if {$added + $missing + $moved + $resized > 0} {
+  stop "the cells differ from the base"
+}
+
+# NETS
+# Every net that the change list left alone must have the base's pins,
+# routed shapes and special wires, shape for shape.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc special_shapes {net} {
+  set shapes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        lappend shapes "via [$via getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+      } else {
+        lappend shapes "[[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+
+proc pin_shapes {bterm} {
+  set shapes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend shapes "[[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+  }
+  return [lsort $shapes]
+}
+
+set compared 0
+set differ {}
+foreach base_net [$base_block getNets] {
+  set name [$base_net getName]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    lappend differ "$name is missing"
+    continue
+  }
+  $net setDoNotTouch [$base_net isDoNotTouch]
+  if {[dict exists $changed $name]} {
+    continue
+  }
+  incr compared
+  if {[net_pins $net] ne [net_pins $base_net]} {
+    lappend differ "$name: pins"
+  }
+  if {[$net getSigType] ne [$base_net getSigType] || [$net getWireType] ne [$base_net getWireType]} {
+    lappend differ "$name: signal or wire type"
+  }
+  set shapes [expr {[$net getWire] eq "NULL" ? {} : [shape_text [$net getWire] $tech]}]
+  set base_shapes [expr {[$base_net getWire] eq "NULL" ? {} : [shape_text [$base_net getWire] $base_tech]}]
+  if {$shapes ne $base_shapes} {
+    lappend differ "$name: [llength $base_shapes] routed shapes in the base, [llength $shapes] now"
+  }
+  if {[special_shapes $net] ne [special_shapes $base_net]} {
+    lappend differ "$name: special wires"
+  }
+}
+foreach base_bterm [$base_block getBTerms] {
+  set bterm [$block findBTerm [$base_bterm getName]]
+  if {$bterm eq "NULL" || [pin_shapes $bterm] ne [pin_shapes $base_bterm]} {
+    lappend differ "pin [$base_bterm getName]"
+  }
+}
+foreach net [$block getNets] {
+  if {[$base_block findNet [$net getName]] eq "NULL" && ![dict exists $changed [$net getName]]} {
+    lappend differ "[$net getName] is a new net outside the change"
+  }
+}
+puts "metal ECO: $compared unchanged nets compared with the base, [llength $differ] differences"
+foreach line [lrange $differ 0 19] {
+  puts "  $line"
+}
+if {[llength $differ] > 0} {
+  stop "[llength $differ] differences from the base outside the changed nets"
+}
+
+# ROUTED CHANGES
+# Wire length of the changed nets by layer, and nothing above M7.
+set lengths [dict create]
+set vias 0
+set rerouted {}
+set open_nets {}
+foreach name [lsort [dict keys $changed]] {
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL"} {
+    lappend open_nets $name
+    continue
+  }
+  lappend rerouted $name
+  foreach shape [wire_shapes [$net getWire] $tech] {
+    if {[lindex $shape 0] eq "via"} {
+      set layer [[lindex $shape 1] getTopLayer]
+      incr vias
+    } else {
+      set layer [lindex $shape 1]
+      lassign [lrange $shape 2 5] x0 y0 x1 y1
+      dict incr lengths [$layer getName] [expr {max($x1 - $x0, $y1 - $y0)}]
+    }
+    if {[$layer getRoutingLevel] > 7} {
+      stop "$name has a shape on [$layer getName]"
+    }
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set summary {}
+foreach layer [lsort [dict keys $lengths]] {
+  lappend summary "$layer [format %.1f [expr {[dict get $lengths $layer] / double($dbu)}]] um"
+}
+set report [open $work/rerouted_nets.txt w]
+puts $report [join $rerouted "\n"]
+close $report
+puts "metal ECO: [dict size $changed] nets changed, [llength $rerouted] routed again ([join $summary {, }], $vias vias)"
+if {[llength $open_nets] > 0} {
+  puts "metal ECO: without wires, as they have fewer than two pins: [join $open_nets {, }]"
+}
+
+write_db $work/spliced.odb
