@@ -9,20 +9,19 @@ edge. It is hardened flat in ASAP7 on the chip's M1-M7 stack, with 19 SRAM
 macros inside.
 
 Every measured figure below names its run in the last column of its table or
-in the sentence that gives it. The figures come from run release-4, the build
-of release 1.2: one ``make signoff SIGNOFF_ARGS=--record`` of commit e74035a
-from an empty build folder, which gave SIGNOFF PASS in both modes with 27
-checks passing; the release run of sign-off, with the lock and the record,
-passed 29 (``runs/release-4.rst``). Its layout is that of release-2, the
-build of release 1.1: the final database, netlist, DEF and abstract are byte
-for byte the same files, and the GDS differs only in the dates written into
-its headers. The hand-off views are those of release-4, and the items that
-still reach the chip are listed at the end. The pin map, the abstract's
-figures and the clock driver figures were read for these notes from the
-routed database, the views and the sign-off outputs of release-2, without a
-flow run of their own; release-4's database is the same file. The IR drop and
-the feed currents come from the static IR check of release-2's sign-off;
-release-4's IR check wrote the same current and voltage files.
+in the sentence that gives it. The figures come from run release-5, the build
+of release 1.3: one ``make signoff SIGNOFF_ARGS=--record`` of commit aecc0a6,
+which gave SIGNOFF PASS in both modes with 27 checks passing. Make exited
+with status 2 on its clock report (``MISS clock-report``), whose misses are
+the plan's clock targets listed at the end. Release 1.3 places spare-cell
+clusters in the base, so its placement is not that of release-2 and
+release-4, and every figure measured on the layout was read again. The
+hand-off views are those of release-5, and the items that still reach the
+chip are listed at the end. The pin map, the abstract's figures, the model
+figures and the arrivals at the reference pins were read for these notes
+from the routed database, the views and the sign-off outputs of release-5,
+without a flow run of their own. The IR drop and the feed currents come from
+the static IR check of release-5's sign-off.
 
 Hand-off views
 --------------
@@ -61,11 +60,11 @@ derates by 10%. Figures that rest on it are estimates.
 
 Every M6 and M7 strap of the grid is 0.544 um wide. The abstract gives ``VDD``
 supply pins on 10 M6 and 36 M7 straps and ``VSS`` on 19 M6 and 37 M7 straps,
-and the models give ``VDD`` and ``VSS`` as pg_pins (release-2, the same
-layout as release-4). ``make check-views``, part of ``make signoff``, holds
-the abstract, the models and the SDCs to the routed block and to the rules
-of the sections Constraints and Timing model below, and compares each SDC's
-timing in a timer of its own. It passed in release-4 with no miss.
+and the models give ``VDD`` and ``VSS`` as pg_pins (release-5).
+``make check-views``, part of ``make signoff``, holds the abstract, the
+models and the SDCs to the routed block and to the rules of the sections
+Constraints and Timing model below, and compares each SDC's timing in a timer
+of its own. It passed in release-5 with no miss.
 
 Grid track share
 ~~~~~~~~~~~~~~~~
@@ -80,33 +79,33 @@ limit. The figure with the plain minimum spacing is printed beside it.
 =====  =====  ===============  ===============  =========
 Layer  Limit  Width-dependent  Minimum spacing  Run
 =====  =====  ===============  ===============  =========
-M6     12%    11.63%           9.51%            release-4
-M7     20%    19.58%           16.02%           release-4
+M6     12%    11.63%           9.51%            release-5
+M7     20%    19.58%           16.02%           release-5
 =====  =====  ===============  ===============  =========
 
 Outline and stack
 -----------------
 
-In release-2 the outline is 268.92 x 179.28 um, and the core is 262.44 x
+In release-5 the outline is 268.92 x 179.28 um, and the core is 262.44 x
 174.96 um with its lower-left corner at (3.24, 2.16) um. Every coordinate in
 these notes is in um from the lower-left corner of the outline, with the block
 placed in R0.
 
 Nothing of the block lies above M7 in the GDS or the abstract (stack check of
-release-2). The block is built on the installed kit's technology with M8, M9
+release-5). The block is built on the installed kit's technology with M8, M9
 and their vias removed by a build-time script, which changes nothing else, so
 the kit's decks apply as shipped.
 
 Signals route on M2 to M7, and the block's grid shares M6 and M7 with them.
 The abstract obstructs M1 to M7 over the outline, so chip routes must go
-around the block. In release-2 the obstructions end at y = 178.601 um, 0.679
+around the block. In release-5 the obstructions end at y = 178.595 um, 0.685
 um short of the north edge, and the chip should keep that strip clear too.
 
 Pins
 ----
 
 Pins stand on three edges, and the north edge has none. They abut the
-outline. In release-2 the pins on M4 are 0.084 um deep and 0.024 um wide,
+outline. In release-5 the pins on M4 are 0.084 um deep and 0.024 um wide,
 those on M6 0.069 um deep and 0.032 um wide, and those on M5 0.024 um wide
 and 0.084 um deep. The two clock pins on M5 are 0.2 um deep.
 
@@ -120,53 +119,53 @@ West edge (x = 0), 131 pins, places along y:
 ==================  ===  =====  ====  ======  ======  =========
 Port                Dir  Layer  Pins  From    To      Run
 ==================  ===  =====  ====  ======  ======  =========
-``npu_tdata``       in   M4     121   54.540  67.500  release-2
-``npu_tdata``       in   M6     7     67.728  69.264  release-2
-``npu_tlast``       in   M6     1     90.768          release-2
-``npu_tready``      out  M6     1     91.408          release-2
-``npu_tvalid``      in   M6     1     91.664          release-2
+``npu_tdata``       in   M4     122   46.188  60.588  release-5
+``npu_tdata``       in   M6     6     53.008  56.208  release-5
+``npu_tlast``       in   M4     1     82.092          release-5
+``npu_tvalid``      in   M4     1     82.476          release-5
+``npu_tready``      out  M4     1     82.668          release-5
 ==================  ===  =====  ====  ======  ======  =========
 
-In release-2 the M6 bits of ``npu_tdata`` are 24, 23, 21, 19, 17, 10 and 7.
+In release-5 the M6 bits of ``npu_tdata`` are [99:95] and 9.
 
 East edge (x = 268.92), 195 pins, places along y:
 
 ==================  ===  =====  ====  ======  =======  =========
 Port                Dir  Layer  Pins  From    To       Run
 ==================  ===  =====  ====  ======  =======  =========
-``cdr_data``        out  M6     63    43.024  99.344   release-2
-``cdr_data``        out  M4     129   45.516  108.588  release-2
-``cdr_ready``       in   M4     1     89.292           release-2
-``cdr_valid``       out  M4     1     89.580           release-2
-``cdr_last``        out  M6     1     89.616           release-2
+``cdr_data``        out  M4     121   46.476  107.340  release-5
+``cdr_data``        out  M6     71    58.000  99.216   release-5
+``cdr_valid``       out  M4     1     79.596           release-5
+``cdr_ready``       in   M4     1     79.692           release-5
+``cdr_last``        out  M4     1     79.884           release-5
 ==================  ===  =====  ====  ======  =======  =========
 
-In release-2 the M6 bits of ``cdr_data`` are [184:181], [179:177],
-[166:150], [132:128], [119:111], 88, [80:77], 51, [48:40], [31:29], [7:4] and
-[2:0].
+In release-5 the M6 bits of ``cdr_data`` are [178:176], [166:165],
+[162:161], [159:147], 144, [131:128], [110:101], [95:80], 78, [47:39], 31,
+24, [19:18], [10:6] and 4.
 
 South edge (y = 0), 103 pins, all on M5, places along x:
 
 =====================  ===  ====  ========  =======  =========
 Port                   Dir  Pins  From      To       Run
 =====================  ===  ====  ========  =======  =========
-``apb_paddr[1:0]``     in   2     2.028     2.124    release-2
-``scan_en``            in   1     26.028             release-2
-``scan_in[7:0]``       in   8     see Scan           release-2
-``scan_out[7:0]``      out  8     see Scan           release-2
-``apb_pwdata[31:0]``   in   32    118.188   139.884  release-2
-``apb_paddr[11:2]``    in   10    126.924   130.956  release-2
-``apb_pwrite``         in   1     131.244            release-2
-``apb_rst_n``          in   1     132.588            release-2
-``core_rst_n``         in   1     133.452            release-2
-``irq``                out  1     133.548            release-2
-``core_clk``           in   1     134.460            release-2
-``apb_psel``           in   1     134.700            release-2
-``apb_pready``         out  1     135.276            release-2
-``apb_clk``            in   1     136.380            release-2
-``apb_pslverr``        out  1     136.428            release-2
-``apb_penable``        in   1     136.716            release-2
-``apb_prdata[31:0]``   out  32    137.004   149.100  release-2
+``apb_paddr[1:0]``     in   2     2.028     2.124    release-5
+``scan_en``            in   1     22.092             release-5
+``scan_in[7:0]``       in   8     see Scan           release-5
+``scan_out[7:0]``      out  8     see Scan           release-5
+``apb_paddr[11:2]``    in   10    125.100   130.668  release-5
+``apb_pwdata[31:0]``   in   32    125.196   172.812  release-5
+``apb_pwrite``         in   1     125.484            release-5
+``irq``                out  1     131.148            release-5
+``apb_rst_n``          in   1     131.724            release-5
+``core_rst_n``         in   1     133.068            release-5
+``apb_psel``           in   1     134.028            release-5
+``apb_pready``         out  1     134.124            release-5
+``apb_prdata[31:0]``   out  32    134.220   141.324  release-5
+``core_clk``           in   1     134.460            release-5
+``apb_penable``        in   1     135.756            release-5
+``apb_clk``            in   1     136.380            release-5
+``apb_pslverr``        out  1     136.524            release-5
 =====================  ===  ====  ========  =======  =========
 
 ``apb_paddr[1:0]`` is not read by the block, and its two pins were placed
@@ -196,12 +195,12 @@ All values in ps:
 ========  ======  =========  =====  =====  =====  =====  =========  =========
 Clock     Corner  Registers  Min    Mean   Max    Skew   Port skew  Run
 ========  ======  =========  =====  =====  =====  =====  =========  =========
-core_clk  SS      5,423      288.7  309.2  349.7  61.0   40.4       release-4
-core_clk  TT      5,423      216.2  233.2  266.6  50.4   32.8       release-4
-core_clk  FF      5,423      174.5  190.7  220.4  45.9   28.2       release-4
-apb_clk   SS      90         76.8   81.7   86.8   10.0   5.1        release-4
-apb_clk   TT      90         56.7   62.1   67.3   10.6   5.4        release-4
-apb_clk   FF      90         45.8   51.5   56.8   11.0   5.7        release-4
+core_clk  SS      5,545      272.8  310.9  356.0  83.3   27.4       release-5
+core_clk  TT      5,545      205.9  236.6  276.6  70.7   25.1       release-5
+core_clk  FF      5,545      168.9  195.1  232.9  64.0   23.7       release-5
+apb_clk   SS      90         74.8   83.7   89.4   14.6   8.9        release-5
+apb_clk   TT      90         55.1   63.0   68.2   13.1   7.8        release-5
+apb_clk   FF      90         44.2   51.7   57.0   12.8   7.5        release-5
 ========  ======  =========  =====  =====  =====  =====  =========  =========
 
 The register skew of ``core_clk`` misses the block's own 30 ps target at SS.
@@ -215,12 +214,12 @@ The port budgets are given in the interface document, section Port timing.
 The hand-off SDCs set each input and output delay with ``-reference_pin`` on
 one register clock pin of its clock. At each corner the flow's port-budget
 script picks a register whose arrival is nearest the mean of the table above
-(at SS, 309.2 ps for the ``core_clk`` reference and 81.6 ps for the
-``apb_clk`` reference). A budget therefore counts from the moment the clock
-edge reaches the block's registers, not from the edge at the block's clock
-pin. At SS, for example, an ``npu_`` input with its 364 ps budget must be
-stable at the pin 364 ps after the edge reaches the registers, which is
-673.2 ps after the edge at the input of the assumed driver of ``core_clk``.
+(at SS in release-5, 310.9 ps for the ``core_clk`` reference and 82.2 ps for
+the ``apb_clk`` reference). A budget therefore counts from the moment the
+clock edge reaches the block's registers, not from the edge at the block's
+clock pin. At SS, for example, an ``npu_`` input with its 364 ps budget must
+be stable at the pin 364 ps after the edge reaches the registers, which is
+674.9 ps after the edge at the input of the assumed driver of ``core_clk``.
 
 For the chip this means:
 
@@ -230,9 +229,9 @@ For the chip this means:
   as the insertion delay of a macro clock pin.
 - Any difference between the arrival at a chip register and the block's mean
   shortens that port's budget for setup or for hold, depending on its sign.
-- The mean changes with the corner (309.2, 233.2 and 190.7 ps on
-  ``core_clk``). A chip tree balanced at SS keeps the balance at TT and FF
-  only as far as its own delays scale with the block's.
+- The mean changes with the corner (310.9, 236.6 and 195.1 ps on
+  ``core_clk`` in release-5). A chip tree balanced at SS keeps the balance at
+  TT and FF only as far as its own delays scale with the block's.
 
 The reference pins differ by corner but not by mode. Each hand-off SDC names
 them in its header and in every port delay; sign-off chose the same pins in
@@ -241,9 +240,9 @@ both modes:
 ======  ======================================================  ===========================================  =========
 Corner  ``core_clk``                                            ``apb_clk``                                  Run
 ======  ======================================================  ===========================================  =========
-SS      ``u_weight_store.group1_weights[214]$_DFF_P_/CLK``      ``u_apb_slave.prdata[8]$_DFFE_PP_/CLK``      release-4
-TT      ``u_regfile.weight_staging_q[162]$_DFFE_PP_/CLK``       ``u_apb_slave.prdata[8]$_DFFE_PP_/CLK``      release-4
-FF      ``u_regfile.weight_staging_q[168]$_DFFE_PP_/CLK``       ``u_apb_slave.prdata[10]$_DFFE_PP_/CLK``     release-4
+SS      ``u_regfile.weight_staging_q[208]$_DFFE_PP_/CLK``       ``u_apb_slave.prdata[26]$_DFFE_PP_/CLK``     release-5
+TT      ``u_sequencer.stage_bank[4]$_DFF_P_/CLK``               ``u_apb_slave.req_wdata[25]$_DFFE_PP_/CLK``  release-5
+FF      ``g_lane[2].u_quant_lane.mean[4][6]$_DFF_P_/CLK``       ``u_apb_slave.req_wdata[25]$_DFFE_PP_/CLK``  release-5
 ======  ======================================================  ===========================================  =========
 
 Constraints
@@ -280,25 +279,27 @@ WNS in ps; every TNS is 0 in all three columns:
 =====  ======  ===========  ===============  ===============  ==========  ==============  ==============  =========
 Mode   Corner  Setup, flow  Setup, hand-off  Setup, sign-off  Hold, flow  Hold, hand-off  Hold, sign-off  Run
 =====  ======  ===========  ===============  ===============  ==========  ==============  ==============  =========
-func   SS      +0.989       +0.989           +0.989           +15.903     +15.903         +15.903         release-4
-func   TT      +93.290      +93.290          +93.290          +10.905     +10.905         +10.905         release-4
-func   FF      +143.594     +143.594         +143.594         +3.998      +3.998          +3.998          release-4
-shift  SS      +655.448     +655.448         +655.448         +26.788     +26.788         +15.903         release-4
-shift  TT      +738.437     +738.437         +738.437         +14.094     +14.094         +10.905         release-4
-shift  FF      +785.476     +785.476         +785.476         +6.080      +6.080          +3.998          release-4
+func   SS      +10.763      +10.763          +10.763          +17.268     +17.268         +17.268         release-5
+func   TT      +96.725      +96.725          +96.725          +11.212     +11.212         +11.212         release-5
+func   FF      +136.794     +136.794         +136.794         +4.093      +4.093          +4.093          release-5
+shift  SS      +686.512     +686.512         +686.512         +17.268     +17.268         +17.268         release-5
+shift  TT      +757.774     +757.774         +757.774         +18.009     +18.009         +11.212         release-5
+shift  FF      +797.990     +797.990         +797.990         +6.280      +6.280          +4.093          release-5
 =====  ======  ===========  ===============  ===============  ==========  ==============  ==============  =========
 
 The hand-off SDCs agree with the flow to 0.000 ps in every figure. In
-``shift`` mode both read more hold slack than sign-off. With ``scan_en`` held
-at 1, OpenSTA passes no rising edge through a clock gate of the kit's
-Liberty, whose clock arc carries the condition ``(ENA) + (!ENA * SE)``, so
-the registers behind the gates are not timed in ``shift`` mode by the flow,
-by the comparison, or by a chip that times the hand-off SDC in OpenSTA with
-the kit's Liberty (for example, ``u_weight_store.group1_weights[214]`` has no
-path). Sign-off reads a copy of the kit's sequential Liberty without that
-condition and times them; its figures are the block's ``shift`` timing. A
-chip timer that passes the clock through the held-open gates should read
-sign-off's figures.
+``shift`` mode both read more hold slack than sign-off at TT and FF. At SS
+all three read +17.268 ps, on a path that sign-off names as ``npu_tvalid``
+into ``u_npu_rx.beat_valid_q``. With ``scan_en`` held at 1, OpenSTA passes
+no rising edge through a clock gate of the kit's Liberty, whose clock arc
+carries the condition ``(ENA) + (!ENA * SE)``, so the registers behind the
+gates are not timed in ``shift`` mode by the flow, by the comparison, or by a
+chip that times the hand-off SDC in OpenSTA with the kit's Liberty (for
+example, ``u_weight_store.group1_weights[214]`` has no path in release-5's
+``shift`` SDC at SS). Sign-off reads a copy of the kit's sequential Liberty
+without that condition and times them; its figures are the block's ``shift``
+timing. A chip timer that passes the clock through the held-open gates should
+read sign-off's figures.
 
 The flow's ``shift`` SDC holds ``scan_en`` at 1 only after the reference
 pins are chosen, so that the registers behind the gates count in the mean
@@ -339,9 +340,9 @@ pins and the clock gates' SE pins), as well as setup and hold of every
 ``scan_en`` free, the clock gates pass the clock in the model, so the
 registers behind them are in its arcs.
 
-At SS, ``scan_en`` must be stable 1,656.5 ps before the rising edge of
-``core_clk`` at the block's pin and stay 252.8 ps after it, and 1,281.7 ps
-before the rising edge of ``apb_clk`` (the larger of rise and fall, release-4);
+At SS, ``scan_en`` must be stable 1,917.6 ps before the rising edge of
+``core_clk`` at the block's pin and stay 218.0 ps after it, and 1,176.4 ps
+before the rising edge of ``apb_clk`` (the larger of rise and fall, release-5);
 the test controller must allow for that when it switches between shift and
 capture.
 
@@ -370,9 +371,9 @@ per corner, from the limits that the block was signed off with:
 =======  ===========================  =============================  =========
 Corner   ``max_transition``, inputs   ``max_capacitance``, outputs   Run
 =======  ===========================  =============================  =========
-SS       11.6 to 34.8 ps              88.64 to 91.97 fF              release-4
-TT       7.4 to 23.8 ps               88.64 to 91.97 fF              release-4
-FF       5.6 to 17.9 ps               88.64 to 91.97 fF              release-4
+SS       11.6 to 30.0 ps              89.13 to 92.00 fF              release-5
+TT       7.4 to 20.7 ps               89.13 to 92.00 fF              release-5
+FF       5.6 to 15.8 ps               89.13 to 92.00 fF              release-5
 =======  ===========================  =============================  =========
 
 ``write_timing_model`` writes each setup and hold value as one number, taken
@@ -381,9 +382,9 @@ with 0 ps at every input and with every input at its limit, and keeps the
 larger of the two values of every setup and hold, so that each check holds
 for any transition up to the limit. The other arcs (clock to output, clock
 tree paths) are those at the limit; between 0 ps and the limit they differ
-by at most 9.2, 5.9 and 4.0 ps at SS, TT and FF (a minimum clock tree path),
-and the checks by at most 4.4, 2.5 and 1.6 ps (``model_<mode>_<corner>.txt``
-in the views, release-4). A chip that drives an input
+by at most 9.0, 6.0 and 3.9 ps at SS, TT and FF (a minimum clock tree path),
+and the checks by at most 4.5, 2.5 and 1.7 ps (``model_<mode>_<corner>.txt``
+in the views, release-5). A chip that drives an input
 more slowly than its limit must time that port from the block's netlist.
 
 Resets in the model
@@ -394,15 +395,15 @@ asynchronous inputs, and each passes a two-flop synchronizer in its own clock
 domain before it acts (section Resets). The block's own constraint on them is
 in the hand-off SDC: ``set_max_delay 909 -ignore_clock_latency`` from the pin
 to the first synchronizer stage, with no hold check. That bound lies inside
-the block and is held by its sign-off (release-4). The chip needs no recovery
+the block and is held by its sign-off (release-5). The chip needs no recovery
 or removal check at the block's pin; it must meet each reset's minimum
 assertion length (section Resets).
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Power. The files carry no power tables. The block's power is 95.5 mW at TT
-  on the workload run (release-4 sign-off), 69.5 mW of it in the SRAMs.
+- Power. The files carry no power tables. The block's power is 96.3 mW at TT
+  on the workload run (release-5 sign-off), 69.5 mW of it in the SRAMs.
 - Paths inside the block. They are the block's own sign-off, and its SRAM
   paths are estimates, because the SRAM timing comes from typical-only views
   derated by 10%.
@@ -422,12 +423,12 @@ Tree paths in ps (rise / fall), capacitance in fF:
 ========  ======  ===============  ===============  ===========  =========
 Clock     Corner  Min tree path    Max tree path    Capacitance  Run
 ========  ======  ===============  ===============  ===========  =========
-core_clk  SS      238.9 / 252.7    350.2 / 374.7    6.50         release-4
-core_clk  TT      176.6 / 183.2    266.6 / 281.6    6.68         release-4
-core_clk  FF      141.6 / 145.2    222.1 / 236.6    6.96         release-4
-apb_clk   SS      64.2 / 67.9      80.0 / 84.4      8.05         release-4
-apb_clk   TT      48.7 / 51.9      63.5 / 68.0      8.23         release-4
-apb_clk   FF      40.2 / 42.6      54.4 / 58.7      8.51         release-4
+core_clk  SS      219.7 / 226.3    359.0 / 380.1    5.08         release-5
+core_clk  TT      168.8 / 175.4    279.3 / 297.8    5.26         release-5
+core_clk  FF      139.9 / 145.9    235.6 / 252.3    5.54         release-5
+apb_clk   SS      64.6 / 68.2      84.3 / 87.8      6.75         release-5
+apb_clk   TT      48.0 / 51.0      64.9 / 69.0      6.93         release-5
+apb_clk   FF      39.1 / 41.4      54.7 / 58.4      7.20         release-5
 ========  ======  ===============  ===============  ===========  =========
 
 Supplies
@@ -445,40 +446,40 @@ points out with the power grid.
 =====  ======  ==============================  ==============================  =========
 Rail   Points  Columns (x)                     Rows (y)                        Run
 =====  ======  ==============================  ==============================  =========
-VDD    24      9.488 to 259.488, every 50 um   14.672 to 164.672, every 50 um  release-2
-VSS    15      34.488 to 234.488, every 50 um  39.672 to 139.672, every 50 um  release-2
+VDD    24      9.488 to 259.488, every 50 um   14.672 to 164.672, every 50 um  release-5
+VSS    15      34.488 to 234.488, every 50 um  39.672 to 139.672, every 50 um  release-5
 =====  ======  ==============================  ==============================  =========
 
 Every IR figure in these notes comes from the static ``ir`` check of
-release-2's own sign-off, which ran on the final database with every supply
+release-5's own sign-off, which ran on the final database with every supply
 pin on its net (grid check 7 of 7) and passed on both rails.
 
 The analysis takes the block's power at TT on the workload run and holds
 every feed point of a rail at the ideal supply of 0.7 V. Each point's current
 is the sum of the branch currents that leave its node in the analysis. Each
-rail sums to 136.4 mA, which is 95.5 mW at 0.7 V. The SRAM power is only what
+rail sums to 137.6 mA, which is 96.3 mW at 0.7 V. The SRAM power is only what
 the macros' Liberty and the specified SRAM powers give, so the currents are
 estimates.
 
-VDD currents in mA, run release-2:
+VDD currents in mA, run release-5:
 
 =======  =====  ======  =======  =======  =======  =======
 y \\ x   9.488  59.488  109.488  159.488  209.488  259.488
 =======  =====  ======  =======  =======  =======  =======
-164.672  5.63   8.20    5.96     5.08     6.17     2.52
-114.672  3.16   7.43    6.81     5.93     6.87     3.65
-64.672   3.97   7.14    7.08     6.12     6.99     3.75
-14.672   5.61   8.09    6.33     5.20     6.26     2.47
+164.672  5.67   8.34    5.99     5.03     6.21     2.57
+114.672  3.16   7.74    6.88     5.91     6.91     3.76
+64.672   3.86   7.25    6.96     6.24     7.06     3.85
+14.672   5.77   8.17    6.22     5.23     6.32     2.50
 =======  =====  ======  =======  =======  =======  =======
 
-VSS currents in mA, run release-2:
+VSS currents in mA, run release-5:
 
 =======  ======  ======  =======  =======  =======
 y \\ x   34.488  84.488  134.488  184.488  234.488
 =======  ======  ======  =======  =======  =======
-139.672  11.68   11.70   7.76     10.40    7.87
-89.672   8.03    8.24    7.49     7.21     6.78
-39.672   12.12   12.44   7.87     9.42     7.45
+139.672  11.87   11.79   7.77     10.37    7.99
+89.672   8.13    8.28    7.41     7.34     6.87
+39.672   12.34   12.43   7.86     9.58     7.56
 =======  ======  ======  =======  =======  =======
 
 VSS has fewer points than VDD on the same core, so each VSS point carries
@@ -499,13 +500,13 @@ drop.
 =====  ===================  ===============  ================================================  =========
 Rail   Share (3% of 0.7 V)  Drop used        Worst place                                       Run
 =====  ===================  ===============  ================================================  =========
-VDD    21.0 mV              17.4 mV, 2.48%   ``scan_out[2]`` output buffer and hold buffer     release-2
-                                             ``hold9162``, which share the node at
-                                             (92.691, 2.43)
-VSS    21.0 mV              18.8 mV, 2.68%   south-west tile-buffer SRAM at (11.6, 22.944)     release-2
+VDD    21.0 mV              16.4 mV, 2.34%   north tile-buffer SRAM                            release-5
+                                             ``u_tile_buffer.g_bank[0].g_group[1].u_hyper``
+                                             at (81.8, 156.288)
+VSS    21.0 mV              19.1 mV, 2.73%   south-west tile-buffer SRAM at (11.6, 22.944)     release-5
 =====  ===================  ===============  ================================================  =========
 
-Both rails are inside the share, with 3.6 mV to spare on ``VDD`` and 2.2 mV
+Both rails are inside the share, with 4.6 mV to spare on ``VDD`` and 1.9 mV
 on ``VSS``.
 
 Resets
@@ -562,8 +563,8 @@ An APB reset holds ``irq`` low only while it lasts.
 Scan
 ----
 
-Every flop of the block is a scan flop, and the SRAM contents are on no
-chain. The block has eight chains with their own ports. Chains 0 to 6 are
+Every flop of the logic is on a scan chain. The SRAM contents and the 122
+spare flops (section Spare cells and metal revisions) are on none. The block has eight chains with their own ports. Chains 0 to 6 are
 clocked by ``core_clk`` and chain 7 by ``apb_clk``, so the chip's test
 controller must shift chain 7 on ``apb_clk``. No chain crosses between the
 clocks, and none needs a lockup latch at the block's boundary.
@@ -572,19 +573,19 @@ The scan flop (SDFH) has only an inverted output, so each flop inverts and a
 chain of odd length inverts from ``scan_in`` to ``scan_out``. The pattern
 tool must be told which chains invert. The lengths come from the flow's
 stitch report, and the scan shift simulation on the final netlist of
-release-2 passed every chain with them.
+release-5 passed every chain with them.
 
 =====  ========  =====  =======  =============  ==============  =========
 Chain  Clock     Flops  Inverts  ``scan_in`` x  ``scan_out`` x  Run
 =====  ========  =====  =======  =============  ==============  =========
-0      core_clk  775    yes      31.596         69.132          release-4
-1      core_clk  775    yes      69.324         82.764          release-4
-2      core_clk  775    yes      92.364         93.708          release-4
-3      core_clk  775    yes      96.396         103.020         release-4
-4      core_clk  775    yes      105.804        117.228         release-4
-5      core_clk  774    no       117.036        126.828         release-4
-6      core_clk  774    no       165.516        253.644         release-4
-7      apb_clk   90     no       125.964        149.292         release-4
+0      core_clk  775    yes      37.068         68.652          release-5
+1      core_clk  775    yes      70.284         78.828          release-5
+2      core_clk  775    yes      87.660         95.340          release-5
+3      core_clk  775    yes      96.204         105.036         release-5
+4      core_clk  775    yes      106.284        117.420         release-5
+5      core_clk  774    no       117.708        129.708         release-5
+6      core_clk  774    no       167.532        253.548         release-5
+7      apb_clk   90     no       132.108        151.596         release-5
 =====  ========  =====  =======  =============  ==============  =========
 
 The ``shift`` SDC runs both clocks at 10 ns, holds ``scan_en`` at 1 and gives
@@ -600,16 +601,56 @@ pin; that is a figure of the model, not of sign-off. There is no capture
 mode, so capture at the functional clock rate is not timed beyond the
 ``func`` mode.
 
+Spare cells and metal revisions
+-------------------------------
+
+The base carries spare cells for changes made in metal alone, and a version
+byte that such a change can move. The plan (section Spare cells and metal
+revisions) gives the mix and the lattice. Figures here are those of run
+release-5 (``runs/release-5.rst``).
+
+There are 61 clusters of 14 cells, 854 spares and 8 revision partners, or
+2.07% of the standard cells. Each cluster holds two SDFHx1 flops, one
+XNOR2x1, AOI21x1, OAI21x1 and NOR2x1, two NAND2x1, a BUFx2, a BUFx4f, an
+INVx1, an INVx3 and a tie-low and a tie-high cell, in two adjacent rows. The
+spares are named ``spare_cNN_<kind>_<n>`` (``spare_c07_nand2_1``), and each
+cluster's inputs are tied to its net ``spare_cNN_low``. Cluster centres are
+listed in ``build/flow/reports/spare_clusters.txt`` and drawn in black in the
+README's picture. The placed block has 49,571 instances with the spares and
+48,709 without (40,682 logic cells, 8,008 taps and 19 macros; fill not
+counted).
+
+Every logic cell lies within 25 um of a cluster (centre to centre) except 8
+cells of the pin channel east of the bank 1 group 1 hyperprior macro on the
+south edge (x 80 to 100 um), which are up to 27.3 um away, because the
+lattice point there falls on the macro and moves to the channel west of it.
+The 95th percentile is 14.2 um. ``make spare-reach`` writes the figures by
+unit (``runs/excerpts/release-5/spare_reach.txt``) and fails if a spare has
+moved, changed master or orientation, or gone since the floorplan.
+
+The spare flops hang on the ``core_clk`` tree, with their scan enable and
+scan input tied low, so they belong to no chain and a metal change that uses
+one needs no clock wiring. A change that needs an ``apb_clk`` flop must move
+the flop's clock pin to an ``apb_clk`` net. The spares are timed as sinks
+with constant data and do not appear in the timing models.
+
+The low byte of ``ID`` reads 0x01 in the base. Each bit comes from its own
+tie cell (``u_regfile.g_revision[N].u_revision_tie``), and a tie of the
+other value (``spare_revisionN``) stands beside it. All sixteen stand in one
+row at x 122.6 to 125.2 um, y 118.8 um, next to cluster ``spare_c45``. A
+metal revision moves a bit's net from its tie to the partner, so software
+reads the revision from ``ID[7:0]``.
+
 Open items at hand-off
 ----------------------
 
-Release-4 signs off in both modes, with no routing violation and every
+Release-5 signs off in both modes, with no routing violation and every
 supply pin on its net. These items still reach the chip:
 
-- Setup at SS holds by only 1.0 ps, on ``cdr_ready`` into
-  ``u_coder_tx.stall``. The budget of ``cdr_ready`` counts from the mean
-  register arrival (see Port budgets and the reference pin), so a chip clock
-  that shortens it by more than 1.0 ps at SS fails this path.
+- Setup at SS holds by 10.8 ps, on the path from ``u_coder_tx.cdr_valid``
+  to the output ``cdr_valid``. The budget of ``cdr_valid`` counts from the
+  mean register arrival (see Port budgets and the reference pin), so a chip
+  clock that shortens it by more than 10.8 ps at SS fails this path.
 - The SRAM macros have only a typical timing view, derated by 10%. Every
   path through an SRAM, and the SRAM part of the power and IR figures, are
   estimates.
@@ -618,29 +659,32 @@ supply pin on its net. These items still reach the chip:
   Constraints). Sign-off times them; a chip that times the hand-off ``shift``
   SDC in OpenSTA with the kit's Liberty does not.
 - Each input's ``max_transition`` is the transition that the SDC's BUFx4
-  driver gives, 5.6 to 34.8 ps over the corners. A chip that drives a pin
-  more slowly must time that port from the block's netlist.
-- Sign-off's DRC check ran on sampled windows of the die. Eleven draws
-  (release-4's own and ten seeds) covered 276 of its 486 windows with
-  no marker beyond a stock block's (``runs/drc-coverage.rst``); the rest of
-  the die has not been checked by the deck.
+  driver gives, 5.6 to 30.0 ps over the corners (release-5). A chip that
+  drives a pin more slowly must time that port from the block's netlist.
+- Sign-off's DRC check ran on sampled windows of the die. Release-5's own
+  draw covered 98 of its 486 windows with no marker beyond a stock block's.
+  The ten further draws of run drc-coverage (``runs/drc-coverage.rst``) were
+  made on the layout of release-2 and release-4, which release-5 does not
+  share, so the other 388 windows of release-5's die have not been checked
+  by the deck.
 
 The block also misses two clock targets of the plan (own clock report of
-release-4):
+release-5):
 
-- Register skew of ``core_clk`` is 61.0 ps at SS against 30 ps.
-- 12 of the 19 SRAM clock pins lead the register mean at SS by less than
-  40 ps, and none by more than 60 ps. The eight CDF macros lead by 23.5 to
-  37.0 ps and the four tile-buffer macros of bank 1 by 29.9 to 30.4 ps.
+- Register skew of ``core_clk`` is 83.3 ps at SS against 30 ps.
+- 11 of the 19 SRAM clock pins lead the register mean at SS by less than
+  40 ps or by more than 60 ps. Six of the eight CDF macros lead by 27.3 to
+  35.0 ps and the weight macro by 22.0 ps, while the four tile-buffer macros
+  of bank 0 lead by 80.4 to 80.8 ps.
 
 Setup and hold pass at every corner in both modes with these leads and this
 skew, and the port registers stay within sign-off's port skew limit of
-45.45 ps (40.4 ps at SS). The two misses stay inside the block and are in the
+45.45 ps (27.4 ps at SS). The two misses stay inside the block and are in the
 README's table of results.
 
 The ECO has an optional clock balance (``ECO_CLOCK_BALANCE=1``) that pads
 early register groups and early SRAM clocks with buffers on the extracted
-arrivals. It is off by default and was off in release-4, so the hand-off
+arrivals. It is off by default and was off in release-5, so the hand-off
 views contain no such pads. Run release-3 built the block with it and did
 not sign off (one hold miss of 2.2 ps at SS). Its clock figures (42.0 ps of
 register skew at SS, six SRAM leads over 60 ps) therefore do not describe the

@@ -6,7 +6,7 @@ TRIAL_BUILD    := build/trial
 TRIAL_SRC      := $(TRIAL_BUILD)/src
 TRIAL_BASE_SRC := $(TRIAL_BUILD)/base-src
 TRIAL_PATCHES  := $(TRIAL_DIR)/rtl.patch $(TRIAL_DIR)/tb.patch $(TRIAL_DIR)/model.patch
-TRIAL_COPY     := Makefile rtl tb model flow scripts tests doc
+TRIAL_COPY     := Makefile rtl tb model flow scripts tests doc eco
 TRIAL_PATCH    := patch -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch --reject-file=-
 
 .PHONY: trial-sources trial-synth trial-bench

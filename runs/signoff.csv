@@ -2,16 +2,16 @@ name,figure,value
 gherla_epq,bench_tile_cycles,514
 gherla_epq,bench_traffic_end_ns,158101
 gherla_epq,bench_traffic_start_ns,153810
-gherla_epq,cell_area_um2,5565.46
+gherla_epq,cell_area_um2,5682.99
 gherla_epq,core_area_um2,45916.5
 gherla_epq,die_area_um2,48212
 gherla_epq,excepted_endpoints,324
 gherla_epq,exceptions,30
-gherla_epq,hold_slack_ns,0.003998
+gherla_epq,hold_slack_ns,0.004093
 gherla_epq,max_delays_ns,0.909
 gherla_epq,period_ns,0.909
-gherla_epq,power_mw,95.4983
-gherla_epq,setup_slack_ns,0.000989
-gherla_epq,synth_cells,33360
+gherla_epq,power_mw,96.3176
+gherla_epq,setup_slack_ns,0.010763
+gherla_epq,synth_cells,33151
 gherla_epq,timed_endpoints,26814
-gherla_epq,wire_length_um,397067
+gherla_epq,wire_length_um,398251
