@@ -30,6 +30,7 @@ balance-2      8d2015c   ECO, probe      \-      \-     \-    \-        \-     \
 views-r2       da191d4   views           \-      \-     \-    \-        \-     \-    handoff-views.rst
 release-4      e74035a   sign-off        +1.0    0      +4.0  0         0      5565  release-4.rst
 drc-coverage   928fd2f   DRC, 10 seeds   \-      \-     \-    \-        0      \-    drc-coverage.rst
+release-5      aecc0a6   sign-off        +10.8   0      +4.1  0         0      5683  release-5.rst
 =============  ========  ==============  ======  =====  ====  ========  =====  ====  ===================
 
 Runs 1 to 4 used RTL that was still changing and was not committed at the
@@ -66,3 +67,6 @@ is the build of release 1.2: one ``make signoff`` of a clean clone of
 e74035a, whose databases are byte for byte release-2's and whose GDS
 differs from release-2's only in header dates. drc-coverage ran sign-off's
 drc check with seeds 1 to 10 on release-2's GDS, the same layout.
+release-5 is the build of release 1.3, the first with the spare cells and
+the revision ties, so its layout differs from release-4's; its area counts
+the 862 spare cells.
