@@ -116,7 +116,9 @@ Findings on the first plan
        and 2.68% on VSS on the routed block of release-2 (928fd2f), which
        routed with no violation. Release-4 (e74035a, the one-call build of
        release 1.2, whose database equals release-2's byte for byte) gave
-       the same figures in its own sign-off. Earlier grids gave 3.52%/3.97%
+       the same figures in its own sign-off. Release-5 (aecc0a6, release
+       1.3, a new placement with the spare cells) read 2.34% on VDD and
+       2.73% on VSS with the same grid. Earlier grids gave 3.52%/3.97%
        (backend-2) and 2.72%/3.18% (backend-3); release-1's own IR check
        did not run (supply pins of the located buffers on no net).
    * - R8
@@ -130,7 +132,7 @@ Findings on the first plan
        route with no pin-access error
      - closed: 19 macros, none turned (flow-place-5, floorplan-backend-3),
        routed with no violation and no pin-access error (backend-2,
-       backend-3, release-4)
+       backend-3, release-4, release-5)
    * - minor
      - low
      - Scan chain 7 is clocked by ``apb_clk``, so timing its ports against
@@ -139,9 +141,9 @@ Findings on the first plan
      - sign-off timing of the ``func`` mode (backend-3)
      - closed: chain 7 ports timed against ``apb_clk``, sign-off sdc and
        constrained pass (backend-2, backend-3); in the hand-off views of
-       release-4 ``scan_in[7]`` and ``scan_out[7]`` have their arcs to
-       ``apb_clk`` in every model, and the hand-off SDCs time them against
-       ``apb_clk`` (``make check-views``)
+       release-4 and release-5 ``scan_in[7]`` and ``scan_out[7]`` have
+       their arcs to ``apb_clk`` in every model, and the hand-off SDCs time
+       them against ``apb_clk`` (``make check-views``)
 
 Findings of a second reading
 ----------------------------
@@ -198,3 +200,45 @@ more cases.
      - ``reset_core``, ``reset_both``
      - closed: both runs pass (a1b58fe, bench-b79b588, and backend-3's
        sign-off on RTL and both netlists)
+
+Findings on the release 1.2 base
+--------------------------------
+
+A reading of the release 1.2 base for changes after the base masks found two
+more cases. The fixes came with release 1.3 and change the RTL only in the
+version byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 26 15 15
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - State
+   * - M1
+     - medium
+     - A functional or timing fix after the base masks needs new base masks,
+       because the base carries no spare cells.
+     - 61 clusters of 14 spare cells on a lattice, fixed at the floorplan and
+       kept through every later stage, and a metal-only ECO stage that maps
+       a change list onto them (plan, section Spare cells and metal
+       revisions).
+     - ``make spare-reach`` on the built base; the ECO stage on a trial
+       change with sign-off's frozen and equivalence checks
+     - closed: 862 spare cells, none moved or changed (release-5); trial-1
+       (``runs/trial-1.rst``)
+   * - M2
+     - medium
+     - Software cannot tell a metal revision from the base, because the
+       version byte of ``ID`` is a constant that synthesis folds into the
+       read path.
+     - Each bit of the version byte comes from its own tie cell, with a
+       partner tie of the other value placed beside it.
+     - ``ID`` read in the bench and the four-state simulation of the base;
+       the trial's bench run on the changed RTL, and equivalence of the
+       trial's netlist with its RTL
+     - closed: 0x45505101 in the base (release-5); 0x45505102 after the
+       trial's metal change (trial-1)

@@ -641,6 +641,29 @@ row at x 122.6 to 125.2 um, y 118.8 um, next to cluster ``spare_c45``. A
 metal revision moves a bit's net from its tie to the partner, so software
 reads the revision from ``ID[7:0]``.
 
+Metal revisions
+~~~~~~~~~~~~~~~
+
+A metal revision of the block is made by ``make metal-eco`` on the released
+base's routed database, with a change list written against the base netlist
+(``flow/README.rst``, Metal-only ECO). The stage guarantees and checks the
+following, and stops without writing a database where it cannot:
+
+- Every new or changed gate is a free spare of its function within 60 um of
+  its drivers and loads, and a new net over 60 um gets a spare buffer.
+- No cell is added, removed, moved or resized, fill included, and the pins,
+  abstract and outline stay those of the base.
+- Only the nets that changed are routed again, on M2 to M7, and every other
+  net's wires are compared with the base's shape for shape.
+- The base's extraction, views and GDS stages then run on the result.
+
+Sign-off judges the revision through ``signoff/gherla_epq_trial.toml``: its
+``[frozen]`` check holds the base layers, placement, pins and outline to the
+base's database, and ``equiv`` proves the netlist against the changed RTL
+resynthesised. A revision must also move the version byte, so that software
+reads it from ``ID[7:0]``. Run trial-1 qualified the stage on a trial change
+(``runs/trial-1.rst``).
+
 Open items at hand-off
 ----------------------
 

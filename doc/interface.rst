@@ -182,7 +182,8 @@ Offsets are byte addresses. Reset values are those after ``core_rst_n``.
 ======  ================  ======  ============  ====================================
 Offset  Name              Access  Reset         Fields
 ======  ================  ======  ============  ====================================
-0x000   ``ID``            RO      0x45505101    block identifier and version
+0x000   ``ID``            RO      0x45505101    [31:8] block identifier, [7:0]
+                                                metal revision (0x01 in the base)
 0x004   ``CHANNELS``      RW      0             [8:0] channel count
 0x008   ``RESTART``       WO      \-            [4:0] ``OCTET``, [8] ``DISCARD``
 0x00C   ``STOP``          WO      \-            any value

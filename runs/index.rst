@@ -31,6 +31,7 @@ views-r2       da191d4   views           \-      \-     \-    \-        \-     \
 release-4      e74035a   sign-off        +1.0    0      +4.0  0         0      5565  release-4.rst
 drc-coverage   928fd2f   DRC, 10 seeds   \-      \-     \-    \-        0      \-    drc-coverage.rst
 release-5      aecc0a6   sign-off        +10.8   0      +4.1  0         0      5683  release-5.rst
+trial-1        ec85975   metal ECO       +11.4   0      +4.1  0         0      5683  trial-1.rst
 =============  ========  ==============  ======  =====  ====  ========  =====  ====  ===================
 
 Runs 1 to 4 used RTL that was still changing and was not committed at the
@@ -70,3 +71,5 @@ drc check with seeds 1 to 10 on release-2's GDS, the same layout.
 release-5 is the build of release 1.3, the first with the spare cells and
 the revision ties, so its layout differs from release-4's; its area counts
 the 862 spare cells.
+trial-1 is the metal-only ECO of a trial change on release-5's database,
+judged by its own sign-off configuration; it is not released.

@@ -9,72 +9,122 @@ four 48-bit lane results a cycle to the range coder. It is one flat ASAP7 block,
 `gherla_epq`, with 19 SRAM macros, built for 1.1 GHz in the slow corner on a
 reduced M1-M7 metal stack.
 
-![Routed block (release-4), flops coloured by unit, other cells grey, SRAMs in blue, pins in orange](runs/layout-route.png)
+![Routed block (release-5), flops coloured by unit, other cells grey, SRAMs in blue, pins in orange, spare-cell clusters in black](runs/layout-route.png)
 
-The block is **signed off**: run release-4, the build of release 1.2 (tag
-`v1.2`, commit e74035a), was one uninterrupted `make signoff
+The block is **signed off**: run release-5, the build of release 1.3 (tag
+`v1.3`, commit aecc0a6), was one uninterrupted `make signoff
 SIGNOFF_ARGS=--record` from a clean clone with an empty build folder and an
-empty `HOME` at 12 threads, in 7,623 s. It gave SIGNOFF PASS in both
-modes with 27 checks passing, and `signoff run --release` passed 29 (lock and
-record included). Its final database, netlist, DEF and abstract are byte for
-byte those of release-2, the build of release 1.1, and its GDS differs from
-release-2's only in the dates that KLayout writes into the headers
-(`scripts/gds_compare.py`). Every own check passes except the clock
-report: register skew is 61.0 ps at SS against the plan's 30 ps, and 12 of 19
-SRAM clock leads lie outside the plan's 40 to 60 ps. These are the plan's own
-clock targets, not sign-off limits; the attempts on them are listed below and
-in `signoff/pending`.
+empty `HOME` at 12 threads, in 8,015 s. It gave SIGNOFF PASS in both modes
+with 27 checks passing, and `signoff run --release` passed 29 (lock and
+record included). The base carries 61 clusters of spare cells and a version
+byte that a metal change alone can move, and a metal-only ECO stage
+(`make metal-eco`) was qualified on a trial change (below). Every own check
+passes except the clock report: register skew is 83.3 ps at SS against the
+plan's 30 ps, and 11 of 19 SRAM clock leads lie outside the plan's 40 to 60
+ps. These are the plan's own clock targets, not sign-off limits; the
+attempts on them are listed below and in `signoff/pending`.
 
-The RTL is frozen at the RTL of commit 08d1d64, unchanged since. At freeze,
-synthesis gives 33,360 standard cells of 4,001.8 um2 and 19 SRAMs of
-19,132.2 um2. The scan netlist has 4,819.2 um2 of cells, which fixes the core
-at 262.44 x 174.96 um and the die at 268.92 x 179.28 um (52.2% at 3:2).
-After freeze an RTL change needs a reason from a report, a review or a
-failing test.
+The RTL is frozen at the RTL of commit 08d1d64, apart from the version byte of
+`ID`, which release 1.3 takes from eight tie cells (`rtl/epq_revision_tie.sv`)
+so that a metal revision can be read back. At freeze, synthesis gave 33,360
+standard cells; with the tie cells it gives 33,151 of 3,964.3 um2 and 19 SRAMs of
+19,132.2 um2. The scan netlist has 4,819.2 um2 of cells, which fixed the core
+at 262.44 x 174.96 um and the die at 268.92 x 179.28 um (52.2% at 3:2), and
+the core height is now set to that figure. After freeze an RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures are those of run release-4 (commit e74035a, RTL of 08d1d64), from its
-`make signoff SIGNOFF_ARGS=--record` (`runs/release-4.rst`, excerpts and drop
-maps in `runs/excerpts/release-4/`), unless the row says otherwise.
+Figures are those of run release-5 (commit aecc0a6), from its
+`make signoff SIGNOFF_ARGS=--record` (`runs/release-5.rst`, excerpts in
+`runs/excerpts/release-5/`), unless the row says otherwise.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C, 5% OCV, 27 ps) | 909 ps, WNS >= 0 | func +1.0 ps (worst endpoint `cdr_ready` into `u_coder_tx.stall`), TNS 0; shift +655.4 ps | e74035a, release-4 |
-| Setup at TT and FF | >= 0 | func +93.3 / +143.6 ps; shift +738.4 / +785.5 ps | e74035a, release-4 |
-| Hold at SS, TT and FF (8 ps uncertainty) | >= 0 | +15.9, +10.9, +4.0 ps in both modes | e74035a, release-4 |
-| Register clock skew at SS (own report) | < 30 ps | 61.0 ps, insertion 309.2 ps mean (miss); TT 50.4, FF 45.9 ps; sign-off port skew 40.4 ps (limit 45.45) | e74035a, release-4 |
-| SRAM clock lead at SS (own report) | 40 to 60 ps | 7 of 19 within; the eight CDF macros 23.5 to 37.0 ps and the four bank 1 tile-buffer macros 29.9 to 30.4 ps (miss) | e74035a, release-4 |
-| Clock-pin slew at TT (sign-off) | <= 60 ps | 24.2 ps | e74035a, release-4 |
-| Slew, capacitance and fanout, Liberty limits (sign-off) | none over | none over in either mode | e74035a, release-4 |
-| Routing | no overflow, no violation | overflow 0 (15.17% usage), M2 to M7 only; 0 router violations (detailed route and ECO) | e74035a, release-4 |
-| LVS (sign-off) | pass | 7 of 7 items pass | e74035a, release-4 |
-| DRC (sign-off, kit deck on sampled windows) | no marker beyond a stock block's | 0 (98 of 486 windows) | e74035a, release-4 |
-| DRC over further draws of windows (sign-off `--only drc --seed 1` to `10` on the same layout) | no marker beyond a stock block's | 0 in each; 276 of 486 windows drawn at least once over the 11 draws | release-2's layout (the same as release-4's), drc-coverage |
-| Supply pins of every cell on their net (sign-off grid) | all | all (7 of 7 items) | e74035a, release-4 |
-| Static IR drop per rail (sign-off) | <= 3% | VDD 2.48%, VSS 2.68% (drop maps in `runs/excerpts/release-4/`) | e74035a, release-4 |
-| Power (sign-off, workload at TT) | reported | 95.5 mW, 69.5 mW of it in the SRAMs | e74035a, release-4 |
-| Tile throughput (`FIGURE tile_cycles`) | <= 544 cycles | 514 | e74035a, release-4 bench |
-| Latency, tile-buffer read to coder port | <= 11 cycles | 9 for all 512 slots of a tile | e74035a, release-4, `make check-latency` |
-| Outline | 3:2, 52% at the start | core 262.44 x 174.96 um, die 268.92 x 179.28 um, 52.35% at global placement | e74035a, release-4, `scripts/check_floorplan.tcl` |
-| Grid share of M7 tracks (width-dependent spacing) | <= 20% | 19.58% (16.02% with the minimum spacing) | e74035a, release-4, `scripts/track_share.tcl` |
-| Grid share of M6 tracks (width-dependent spacing) | <= 12% | 11.63% (9.51% with the minimum spacing) | e74035a, release-4, `scripts/track_share.tcl` |
-| SLVT share of cells | <= 35% | 14.63% of 40,479 cells | e74035a, release-4, `make check-slvt` |
-| Placed instances | about 48,000 | 48,506 (40,479 cells, 8,008 taps, 19 SRAMs; fill not counted), 54.3% utilization | e74035a, release-4 |
-| Nothing above M7 | none | none in the GDS and the LEF abstract (`scripts/stack_check.py`) | e74035a, release-4 |
-| Hand-off views: ports, directions, bus widths, pin edges and layers | match the routed block | pass (`make check-views`, 0 misses) | e74035a, release-4 |
-| Hand-off SDCs (6, a mode and a corner): nothing to source; setup and hold WNS and TNS in OpenSTA from the views alone against the flow's timing | within 0.5 ps | 0.000 ps in all 24 figures (`make check-views`) | e74035a, release-4 |
-| Hand-off Liberty (func and shift, 3 corners): `max_transition` on every input, `max_capacitance` on every output, no arc on the resets, scan-in, scan-out and scan-enable arcs in the shift models | all present | pass, 429 signal pins in each of 6 models (`make check-views`) | e74035a, release-4 |
-| Bench, coverage, mutants, equivalence, gate-level simulation | pass | all pass (lines 99.1%, branches 99.1%, mutants 96.7%) | e74035a, release-4 |
-| Scan shift through every chain of the final netlist | pass | 8 chains (775 x5, 774 x2, 90) | e74035a, release-4, `make scan-sim` |
-| Control outputs known after reset (Icarus, four-state) | no X or Z | none | e74035a, release-4, `make four-state` |
+| Core clock, setup at SS (0.63 V, 100 C, 5% OCV, 27 ps) | 909 ps, WNS >= 0 | func +10.8 ps (worst endpoint the port `cdr_valid`; `cdr_ready` into `u_coder_tx.stall` +41.2 ps), TNS 0; shift +686.5 ps | aecc0a6, release-5 |
+| Setup at TT and FF | >= 0 | func +96.7 / +136.8 ps; shift +757.8 / +798.0 ps | aecc0a6, release-5 |
+| Hold at SS, TT and FF (8 ps uncertainty) | >= 0 | +17.3, +11.2, +4.1 ps in both modes | aecc0a6, release-5 |
+| Register clock skew at SS (own report) | < 30 ps | 83.3 ps with the 122 spare flops, 73.6 ps without, insertion 310.9 ps mean (miss); TT 70.7, FF 64.0 ps; sign-off port skew 27.4 ps (limit 45.45) | aecc0a6, release-5 |
+| SRAM clock lead at SS (own report) | 40 to 60 ps | 8 of 19 within; six CDF macros 27.3 to 35.0 ps, the weight macro 22.0 ps, the four bank 0 tile-buffer macros 80.4 to 80.8 ps (miss) | aecc0a6, release-5 |
+| Clock-pin slew at TT (sign-off) | <= 60 ps | 23.3 ps | aecc0a6, release-5 |
+| Slew, capacitance and fanout, Liberty limits (sign-off) | none over | none over in either mode | aecc0a6, release-5 |
+| Routing | no overflow, no violation | overflow 0 (15.22% usage), M2 to M7 only; 0 router violations (detailed route and ECO) | aecc0a6, release-5 |
+| LVS (sign-off) | pass | 7 of 7 items pass | aecc0a6, release-5 |
+| DRC (sign-off, kit deck on sampled windows) | no marker beyond a stock block's | 0 (98 of 486 windows) | aecc0a6, release-5 |
+| Supply pins of every cell on their net (sign-off grid) | all | all (7 of 7 items) | aecc0a6, release-5 |
+| Static IR drop per rail (sign-off) | <= 3% | VDD 2.34%, VSS 2.73% | aecc0a6, release-5 |
+| Power (sign-off, workload at TT) | reported | 96.3 mW, 69.5 mW of it in the SRAMs | aecc0a6, release-5 |
+| Tile throughput (`FIGURE tile_cycles`) | <= 544 cycles | 514 | aecc0a6, release-5 bench |
+| Latency, tile-buffer read to coder port | <= 11 cycles | 9 for all 512 slots of a tile | aecc0a6, release-5, `make check-latency` |
+| Outline | 3:2, 52% at the start | core 262.44 x 174.96 um, die 268.92 x 179.28 um, 52.53% at global placement with the spares | aecc0a6, release-5, `scripts/check_floorplan.tcl` |
+| Grid share of M7 tracks (width-dependent spacing) | <= 20% | 19.58% (16.02% with the minimum spacing) | aecc0a6, release-5, `scripts/track_share.tcl` |
+| Grid share of M6 tracks (width-dependent spacing) | <= 12% | 11.63% (9.51% with the minimum spacing) | aecc0a6, release-5, `scripts/track_share.tcl` |
+| SLVT share of cells | <= 35% | 13.94% of 41,544 cells | aecc0a6, release-5, `make check-slvt` |
+| Placed instances | about 48,000 | 49,571 (41,544 cells with 862 spares, 8,008 taps, 19 SRAMs; fill not counted), 48,709 without the spares; 54.55% utilization | aecc0a6, release-5 |
+| Spare cells | about 1 to 2% of the cells, every logic cell within 25 um of a cluster | 61 clusters of 14 and 8 revision partners, 862 cells (2.07%); worst 27.3 um, 95th percentile 14.2 um, 8 cells beyond 25 um in one pin channel (aim missed there) | aecc0a6, release-5, `make spare-reach` (script of a001bbf) |
+| Spares fixed from the floorplan on | none moved, resized or removed | none | aecc0a6, release-5, `make spare-reach` |
+| Nothing above M7 | none | none in the GDS and the LEF abstract (`scripts/stack_check.py`) | aecc0a6, release-5 |
+| Hand-off views: ports, directions, bus widths, pin edges and layers | match the routed block | pass (`make check-views`, 0 misses) | aecc0a6, release-5 |
+| Hand-off SDCs (6, a mode and a corner): nothing to source; setup and hold WNS and TNS in OpenSTA from the views alone against the flow's timing | within 0.5 ps | 0.000 ps in all 24 figures (`make check-views`) | aecc0a6, release-5 |
+| Hand-off Liberty (func and shift, 3 corners): `max_transition` on every input, `max_capacitance` on every output, no arc on the resets, scan-in, scan-out and scan-enable arcs in the shift models | all present | pass, 429 signal pins in each of 6 models (`make check-views`) | aecc0a6, release-5 |
+| Bench, coverage, mutants, equivalence, gate-level simulation | pass | all pass (lines 99.1%, branches 99.1%, mutants 96.7%) | aecc0a6, release-5 |
+| Scan shift through every chain of the final netlist | pass | 8 chains (775 x5, 774 x2, 90); the spare flops on none | aecc0a6, release-5, `make scan-sim` |
+| Control outputs known after reset (Icarus, four-state) | no X or Z | none; `ID` reads 0x45505101 | aecc0a6, release-5, `make four-state` |
+| Metal-only ECO of a trial change on the base (sign-off of the ECO build) | SIGNOFF PASS, base layers frozen | trial-1 (change in `eco/trial`, not released): 17 changes on 15 spares (1 flop, 12 gates of 5 types, 2 revision ties), 30 nets rerouted, frozen base layers, placement, pins and outline with 0 changes (cells added 2, removed 0, moved 0, resized 0), `equiv` and `rtl` against the trial RTL pass, setup at SS +11.4 ps, hold +4.1 ps at FF; SIGNOFF PASS (28 checks, with `--record`) | ec85975, trial-1 |
 
 Open items stand in `signoff/pending`. Each run is listed in `runs/index.rst`
 with its record. The SRAM timing rests on typical-only views, so the SRAM
-paths are estimates. The figures of release-1 and release-2 are in
-`runs/release-1.rst` and `runs/release-2.rst`.
-Setup at SS has 1.0 ps of slack on `cdr_ready` into `u_coder_tx.stall`; the
-ten worst endpoints are in `runs/excerpts/release-4/worst10_setup_func_SS.txt`.
+paths are estimates. The figures of release-1, release-2 and release-4 are in
+their records in `runs/`. The ten worst setup endpoints at SS are in
+`runs/excerpts/release-5/worst10_setup_func_SS.txt`.
+
+## Release 1.3
+
+Release 1.3 is tagged `v1.3` on commit aecc0a6, the commit that run
+release-5 built in one call. It makes the base ready for changes in metal
+alone:
+
+- 61 clusters of 14 spare cells (two flops, XNOR, AOI21, OAI21, two NAND2,
+  NOR2, two buffers, two inverters and two ties) on a lattice over the
+  standard-cell area, fixed at the floorplan and kept by every later stage:
+  862 cells with the revision partners, 2.07% of the cells; every logic cell
+  within 25 um of a cluster but 8 cells of one pin channel (27.3 um at
+  worst). The mix and the lattice are derived in `doc/plan.rst`, section
+  Spare cells and metal revisions; `make spare-reach` reports the reach.
+- The version byte of `ID` (0x01) comes from eight tie cells, each with a
+  partner tie of the other value beside it, so a metal change can move it
+  and software can read the revision.
+- A metal-only ECO stage (`make metal-eco`, `flow/README.rst`): it maps a
+  change list onto free spares, reconnects pins, routes only the changed
+  nets with every other wire held, checks the result against the base, runs
+  the base's views and GDS, and stops without a database on a change that no
+  free spare can carry (`make metal-eco-stop-test`). Sign-off judges an ECO
+  build through `signoff/gherla_epq_trial.toml` with `[frozen]` on the base.
+
+| Step | Verdict |
+|---|---|
+| `make signoff SIGNOFF_ARGS=--record` of the base (one call, clean clone, empty build folder and `HOME`, 8,015 s) | SIGNOFF PASS, 27 checks passed; own checks all pass except the clock report, so make exits non-zero on that alone (`runs/release-5.rst`) |
+| `signoff run ... --release` (own `--out`, on a clone beside the sign-off lock) | SIGNOFF PASS, 29 checks passed, lock and record included (`runs/excerpts/release-5/release.txt`) |
+| Trial metal ECO on the v1.3 base (trial-1, not released): stage and views 667 s | SIGNOFF PASS, 28 checks passed, with `[frozen]` on the base and `equiv` against the trial RTL (`runs/trial-1.rst`); the first run without `--record` failed only the record, since the trial had no recorded row |
+
+Open at 1.3:
+
+- The plan's clock targets: register skew 83.3 ps at SS against 30 ps
+  (73.6 ps without the spare flops, 61.0 ps in release 1.2) and 11 SRAM
+  clock leads outside 40 to 60 ps, with the three attempts of release 1.1
+  unchanged (below). No fourth attempt was made.
+- Eight logic cells of the pin channel east of the bank 1 group 1 hyperprior
+  macro lie 25.3 to 27.3 um from a spare cluster, beyond the 25 um aim.
+- Sign-off's frozen check counts a cell only while one of its pins is on a
+  net, so the revision partners, which have no net in the base, count as
+  added when a revision connects them (two in trial-1). A base that gives
+  them output nets without loads would count none.
+- In `shift` mode, OpenSTA with the kit's Liberty does not time the
+  registers behind the clock gates while `scan_en` is held at 1
+  (`doc/integration.rst`, Constraints); sign-off times them.
+- DRC covered release-5's own draw of 98 of 486 windows; the ten further
+  seeds of run drc-coverage were drawn on the layout of release 1.2.
+
 
 ## Release 1.2
 
@@ -163,11 +213,13 @@ fixed in 1.1 (`runs/release-1.rst`).
 | `model/` | bit-exact Python reference model and its unit tests |
 | `tests/cases/` | golden cases generated by `tests/cases/gen_golden.py` |
 | `tests/views/` | unit tests of the hand-off view rules and the model finisher |
+| `tests/cases/metal_eco_stop/` | change lists on which the metal-only ECO stage must stop |
 | `flow/` | make fragments and Tcl of the flow, constraints by mode in `flow/constraints/` |
 | `scripts/` | reduced-stack generator, scan swap and stitch, the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review |
 | `runs/` | run table, run records, report excerpts and the layout picture |
+| `eco/` | the trial metal revision: RTL, bench and model patches, its specification and change list, and its make targets |
 
 ## Tools
 
@@ -199,6 +251,11 @@ GDS, LEF, netlist, DEF, SPEF by corner, Liberty and SDC by mode and corner), `ma
 `make scan-sim` (scan shift simulation on the stitched netlist),
 `make ir-estimate`, `make check-slvt`, `make check-latency`,
 `make four-state`, `make clock-report`, `make check-floorplan`, `make check-views`
+`make spare-reach` (reach of the spare clusters and the spares against the
+floorplan), the metal-only ECO (`make metal-eco`, `make metal-eco-views`,
+`make metal-eco-stop-test`, with `ECO_BASE`, `ECO_CHANGES` and `ECO_BUILD`),
+the trial change's sources, synthesis and bench (`make trial-sources`,
+`make trial-synth`, `make trial-bench`)
 and the long bench runs outside CI (`make bench-wrap`, `make bench-stall-phase`,
 `make bench-halt`). `ECO_CLOCK_BALANCE=1` on the command line of `make eco` or `make signoff`
 adds the clock balance on the extracted arrivals to the ECO (off by default,
@@ -208,8 +265,8 @@ see `runs/clock-balance.rst`).
 `signoff` (options in `SIGNOFF_ARGS`, such as `--record`) and the project's
 own checks, and fails unless sign-off prints SIGNOFF PASS and every own check
 passes. From a clean checkout with an empty build folder it took 10,060 s
-at 12 threads in release-1 and 7,623 s in release-4 (views, sign-off and
-own checks included). Every stage is redone when the content of its
+at 12 threads in release-1, 7,623 s in release-4 and 8,015 s in release-5
+(views, sign-off and own checks included). Every stage is redone when the content of its
 inputs changes. `build/` may be a link to a cache folder. Note that
 `make -n signoff` is no dry run: make still executes the recipe lines that
 call `$(MAKE)`, and that recipe runs the whole sign-off.
