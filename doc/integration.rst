@@ -670,6 +670,10 @@ Open items at hand-off
 Release-5 signs off in both modes, with no routing violation and every
 supply pin on its net. These items still reach the chip:
 
+- The pins stand on the edges and in the groups of release 1.2, but at other
+  places, and ``npu_tlast``, ``npu_tready``, ``npu_tvalid`` and ``cdr_last``
+  are on M4 instead of M6 (section Pins). A chip floorplan made for release
+  1.2's abstract must take the release 1.3 abstract.
 - Setup at SS holds by 10.8 ps, on the path from ``u_coder_tx.cdr_valid``
   to the output ``cdr_valid``. The budget of ``cdr_valid`` counts from the
   mean register arrival (see Port budgets and the reference pin), so a chip

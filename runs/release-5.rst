@@ -148,6 +148,10 @@ Not done
   read with the report's own arrival procedure on the same database and
   SPEF, outside make), so the new tree is wider than release-4's with or
   without the spares. No fourth attempt was made.
+- The pins moved along their edges with the new placement, since the flow
+  places them after the first global placement (``cdr_ready`` from y 89.292
+  to 79.692 um; ``npu_tlast``, ``npu_tready``, ``npu_tvalid`` and
+  ``cdr_last`` from M6 to M4). The outline and the grid are release-4's.
 - Eight logic cells lie 25.3 to 27.3 um from a cluster.
 - DRC covered release-5's own draw of windows only; the ten further seeds of
   run drc-coverage were drawn on release-2's layout.

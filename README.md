@@ -113,6 +113,13 @@ Open at 1.3:
   (73.6 ps without the spare flops, 61.0 ps in release 1.2) and 11 SRAM
   clock leads outside 40 to 60 ps, with the three attempts of release 1.1
   unchanged (below). No fourth attempt was made.
+- The pins kept their edges, but not their places: the flow places them
+  after the first global placement, next to the logic, so the new placement
+  moved them along their edges (`cdr_ready` from y 89.292 to 79.692 um, for
+  example) and put `npu_tlast`, `npu_tready`, `npu_tvalid` and `cdr_last` on
+  M4 instead of M6 (`doc/integration.rst`, Pins). The outline and the grid
+  are release 1.2's. Keeping release 1.2's pin places needs the floorplan to
+  read them back from a file, which this release does not do.
 - Eight logic cells of the pin channel east of the bank 1 group 1 hyperprior
   macro lie 25.3 to 27.3 um from a spare cluster, beyond the 25 um aim.
 - Sign-off's frozen check counts a cell only while one of its pins is on a
