@@ -791,9 +791,11 @@ centre line, and the gap between the two halves of the CDF columns gets a
 point over each column. A point that falls on a macro moves to the nearest
 free two-row slot within 15 um, and is dropped if there is none. This gives
 61 clusters (two points over back-to-back tile buffers are dropped), that is
-854 spare cells, or about 2% of the standard cells. A logic cell is then at
-most 25 um from a cluster, except where the macros leave no room (runs/
-release-5.rst gives the reach by unit).
+854 spare cells, or about 2% of the standard cells. In release-5 every
+logic cell is then within 25 um of a cluster except 8 cells of the pin
+channel east of the bank 1 group 1 hyperprior macro, whose lattice point
+falls on the macro (27.3 um at worst; the reach by unit is in
+``runs/excerpts/release-5/spare_reach.txt``).
 
 The clusters are created and fixed (``FIRM``) at the floorplan, before global
 placement. From the power grid stage on, every spare but the flops is kept
