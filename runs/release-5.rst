@@ -122,7 +122,7 @@ script with that fixed (commit a001bbf), run on release-5's database
   (x 80 to 100 um), whose lattice point falls on the macro.
 - By unit, the worst distance lies between 7.7 um (``u_readback_gate``) and
   27.3 um (``u_anchor_store``), and the 95th percentile between 7.5 and
-  15.9 um.
+  17.4 um (``u_npu_rx``).
 
 The ID read returns 0x45505101 in the four-state simulation of the RTL and
 in the bench. The eight revision ties and their partners stand in one row at
