@@ -12,6 +12,7 @@ include flow/ir.mk
 include flow/checks.mk
 include flow/metal_eco.mk
 include eco/trial.mk
+include tests/power/power.mk
 
 test:
 	bash scripts/run_tests.sh
