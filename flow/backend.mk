@@ -139,7 +139,8 @@ VIEW_CORNER=$(2) VIEW_MODE=$(1) $(VIEW_ENV) openroad -exit -no_init -threads $(N
 	| tee $(FLOW_BUILD)/logs/model_$(1)_$(2).log
 	$(PYTHON_EXE) scripts/finish_model.py --limit-model $(VIEW_DIR)/raw/gherla_epq_$(1)_$(2)_limit.lib \
 	--sharp-model $(VIEW_DIR)/raw/gherla_epq_$(1)_$(2)_sharp.lib --limits $(VIEW_DIR)/port_limits_$(2).txt \
-	--asynchronous core_rst_n apb_rst_n --out $$@ --report $(VIEW_DIR)/model_$(1)_$(2).txt
+	--asynchronous core_rst_n apb_rst_n --leakage $(VIEW_DIR)/leakage_$(1)_$(2).txt \
+	--out $$@ --report $(VIEW_DIR)/model_$(1)_$(2).txt
 endef
 
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call VIEW_CORNER_RULES,$(corner))))

@@ -96,3 +96,37 @@ foreach port $inputs {
   set_input_transition $slew [get_ports $port]
 }
 write_timing_model -library_name $library -cell_name gherla_epq $raw/gherla_epq_${mode}_${corner}_limit.lib
+
+# LEAKAGE
+# write_timing_model writes no power, so the block's leakage is taken here,
+# from the libraries and database that the model is written from, and
+# scripts/finish_model.py puts it into the model. OpenSTA weights each cell's
+# leakage states by their probability under the mode's constants.
+set counts {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict incr counts [[$inst getMaster] getName]
+}
+set physical {}
+foreach master [lsort [dict keys $counts]] {
+  if {[llength [get_lib_cells -quiet */$master]] == 0} {
+    set type [[[ord::get_db] findMaster $master] getType]
+    if {$type ni {CORE_SPACER CORE_WELLTAP}} {
+      fail "$master ($type) has no Liberty at $corner, so its leakage is unknown"
+    }
+    lappend physical $master [dict get $counts $master]
+  }
+}
+
+# design_power gives internal, switching, leakage and total for the design,
+# then for the sequential, combinational, clock, macro and pad groups.
+set power [sta::design_power [sta::cmd_scene]]
+set stream [open $views/leakage_${mode}_$corner.txt w]
+puts $stream "# gherla_epq leakage at $corner in $mode mode, from sta::design_power on $::env(FLOW_INPUT) (W)"
+puts $stream "leakage_w [lindex $power 2]"
+puts $stream "standard_cells_w [expr {[lindex $power 6] + [lindex $power 10] + [lindex $power 14]}]"
+puts $stream "macros_w [lindex $power 18]"
+puts $stream "instances [llength [[ord::get_db_block] getInsts]] masters [dict size $counts]"
+foreach {master count} $physical {
+  puts $stream "no_liberty $master $count"
+}
+close $stream

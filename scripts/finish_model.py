@@ -15,7 +15,9 @@ hand-off model:
   the block's own capacitance on the net, and never above the largest load of
   the model's tables;
 - no timing arc on the asynchronous inputs (the reset pins);
-- VDD and VSS as pg_pins with a voltage map at the corner's voltage.
+- VDD and VSS as pg_pins with a voltage map at the corner's voltage;
+- cell_leakage_power: the block's leakage that flow/timing_model.tcl
+  reported, in the library's leakage_power_unit.
 Any line or group it does not expect stops it with an error.
 """
 import argparse
@@ -140,6 +142,22 @@ def largest_load(lines, path):
     return min(loads)
 
 
+POWER_UNITS = {"W": 1.0, "mW": 1e-3, "uW": 1e-6, "nW": 1e-9, "pW": 1e-12, "fW": 1e-15}
+LEAKAGE_UNIT = re.compile(r'^\s*leakage_power_unit\s*:\s*"?1(\w+)"?\s*;$')
+
+
+def read_leakage(path):
+    """The block's leakage in W from the report of flow/timing_model.tcl."""
+    values = {}
+    for number, line in enumerate(read_lines(path), 1):
+        words = line.split()
+        if len(words) == 2 and words[0] in ("leakage_w", "standard_cells_w", "macros_w"):
+            values[words[0]] = float(words[1])
+    if "leakage_w" not in values or not values["leakage_w"] > 0:
+        raise Fault(f"{path}: no positive leakage_w line")
+    return values["leakage_w"]
+
+
 def finish(args):
     limit_lines = read_lines(args.limit_model)
     sharp_lines = read_lines(args.sharp_model)
@@ -157,6 +175,7 @@ def finish(args):
         if name not in inputs:
             raise Fault(f"asynchronous input {name} is no input of the model")
     table_load = largest_load(limit_lines, args.limit_model)
+    leakage = read_leakage(args.leakage)
 
     # Merged values and the differences between the two models.
     merged = {}
@@ -194,7 +213,19 @@ def finish(args):
     depth_pin = None
     removed = 0
     voltage = None
+    leakage_unit = None
+    cells = 0
     for line in limit_lines:
+        unit = LEAKAGE_UNIT.match(line)
+        if unit and pin is None:
+            if unit.group(1) not in POWER_UNITS:
+                raise Fault(f"leakage_power_unit 1{unit.group(1)} not understood")
+            leakage_unit = POWER_UNITS[unit.group(1)]
+        if re.match(r'^  cell\s*\("?[\w$]+"?\)\s*\{$', line):
+            cells += 1
+            out.append(line)
+            out.append("    cell_leakage_power : @LEAKAGE@;")
+            continue
         nominal = re.match(r"^  nom_voltage\s*:\s*([0-9.]+);$", line)
         if nominal:
             voltage = nominal.group(1)
@@ -272,7 +303,16 @@ def finish(args):
         raise Fault("no nom_voltage in the model")
     if removed == 0:
         raise Fault(f"no timing group on {', '.join(args.asynchronous)} to remove")
+    if cells != 1:
+        raise Fault(f"{cells} cell groups in the model, expected one")
     text = "\n".join(out)
+    # write_timing_model declares the unit; should it not, picowatts are declared.
+    if leakage_unit is None:
+        leakage_unit = POWER_UNITS["pW"]
+        text = re.sub(r"^(  time_unit\s*:.*)$", r'\1\n  leakage_power_unit : 1pW;', text, count=1, flags=re.M)
+        if "leakage_power_unit" not in text:
+            raise Fault("no time_unit line to put leakage_power_unit after")
+    text = text.replace("@LEAKAGE@", f"{leakage / leakage_unit:.1f}")
     for name in ("VDD", "VSS"):
         if f'pg_pin("{name}")' not in text:
             raise Fault(f"no {name} pin in the model")
@@ -286,6 +326,7 @@ def finish(args):
         for group in ("check", "delay"):
             difference, key = largest.get(group, (0.0, None))
             stream.write(f"largest_{group}_difference_ps {difference:.3f} {' '.join(key) if key else '-'}\n")
+        stream.write(f"cell_leakage_power_w {leakage:.6e} from {args.leakage}\n")
         stream.write(f"timing_groups_removed {removed} on {' '.join(args.asynchronous)}\n")
         stream.write(f"max_transition_ps {min(transition.values()):.1f} to {max(transition.values()):.1f} "
                      f"on {len(transition)} inputs\n")
@@ -299,6 +340,7 @@ def main():
     parser.add_argument("--sharp-model", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--asynchronous", nargs="+", required=True)
+    parser.add_argument("--leakage", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()

@@ -126,7 +126,9 @@ class TimingModel(Folder):
 
 
 class FinishModel(Folder):
-    def run_finish(self, limits_text):
+    LEAKAGE = "# leakage\nleakage_w 2.5367e-03\nstandard_cells_w 8.77e-05\nmacros_w 2.4491e-03\n"
+
+    def run_finish(self, limits_text, leakage_text=LEAKAGE):
         sharp = good_pins(limits=False, reset_arc=True)
         limit = [(pin, direction, extra, [(r, k, "30.0" if (pin, k) == ("scan_in[0]", "setup_rising") else v)
                                           for r, k, v in arcs]) for pin, direction, extra, arcs in sharp]
@@ -135,12 +137,13 @@ class FinishModel(Folder):
                                                  '    pin("VSS") {\n      direction : input;\n    }\n'
                                                  '    pin("scan_out[0]")'))
         limits = self.write("limits.txt", limits_text)
+        leakage = self.write("leakage.txt", leakage_text)
         out = os.path.join(self.folder.name, "out.lib")
         result = subprocess.run(
             [sys.executable, os.path.join(SCRIPTS, "finish_model.py"),
              "--limit-model", os.path.join(self.folder.name, "limit.lib"),
              "--sharp-model", os.path.join(self.folder.name, "sharp.lib"),
-             "--limits", limits, "--asynchronous", "rst_n", "--out", out,
+             "--limits", limits, "--asynchronous", "rst_n", "--leakage", leakage, "--out", out,
              "--report", os.path.join(self.folder.name, "report.txt")],
             capture_output=True, text=True)
         return result, out
