@@ -8,6 +8,7 @@ VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/gherla_epq_$(corner).
 VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/gherla_epq_$(mode)_$(corner).sdc))
 VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/gherla_epq_$(corner).lib $(VIEW_DIR)/gherla_epq_shift_$(corner).lib)
 VIEW_COMPARISONS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/handoff_timing_$(mode)_$(corner).txt))
+VIEW_LEAKAGES := $(subst handoff_timing_,handoff_leakage_,$(VIEW_COMPARISONS))
 SRAM_LEFS := $(foreach master,fakeram_256x64 fakeram_256x128 fakeram7_128x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(master).lef)
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -153,28 +154,31 @@ $(VIEW_DIR)/gherla_epq.v: $(FINAL).odb
 	mkdir -p $(VIEW_DIR)
 	cp $(FINAL).v $@
 
-$(VIEW_DIR)/handoff_timing_%.txt: $(VIEW_DIR)/gherla_epq_%.sdc $(VIEW_DIR)/gherla_epq.v $(VIEW_SPEFS) \
+$(VIEW_DIR)/handoff_timing_%.txt $(VIEW_DIR)/handoff_leakage_%.txt: $(VIEW_DIR)/gherla_epq_%.sdc $(VIEW_DIR)/gherla_epq.v $(VIEW_SPEFS) \
 		scripts/handoff_timing.tcl flow/view_libs.tcl
 	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) VIEW_DIR=$(VIEW_DIR) \
 	KIT_PLATFORM_DIR=$(KIT_PLATFORM_DIR) VIEW_LIBS=flow/view_libs.tcl \
 	sta -no_init -no_splash -exit scripts/handoff_timing.tcl > $(FLOW_BUILD)/logs/handoff_timing_$*.log 2>&1 \
-		|| { cat $(FLOW_BUILD)/logs/handoff_timing_$*.log; rm -f $@; exit 1; }
+		|| { cat $(FLOW_BUILD)/logs/handoff_timing_$*.log; rm -f $(VIEW_DIR)/handoff_timing_$*.txt; exit 1; }
 	@awk '/^HANDOFF SDC BEGIN/{on=1; next} /^HANDOFF SDC END/{on=0; seen=1} on && /(Warning|Error|WARNING|ERROR)/{print; bad=1} \
 		END{exit (bad || !seen)}' $(FLOW_BUILD)/logs/handoff_timing_$*.log \
-		|| { echo "MISS $*: reading the hand-off SDC gave warnings or did not finish"; rm -f $@; exit 1; }
-	cat $@
+		|| { echo "MISS $*: reading the hand-off SDC gave warnings or did not finish"; \
+			rm -f $(VIEW_DIR)/handoff_timing_$*.txt; exit 1; }
+	cat $(VIEW_DIR)/handoff_timing_$*.txt
 
 # The abstract and the timing models must carry exactly the ports of the
 # routed block, and the abstract its pin edges and layers and the supply
-# straps under every feed point.
+# straps under every feed point. The hand-off timer sessions run first,
+# because the models' leakage is checked against the figures they write.
 .PHONY: check-views
 check-views: views
+	$(MAKE) --no-print-directory -j 3 -k $(VIEW_MAKE_FLAGS) $(VIEW_COMPARISONS)
 	openroad -python -exit -no_init scripts/check_views.py --db $(FINAL).odb --netlist $(VIEW_DIR)/gherla_epq.v \
 		--lef $(VIEW_DIR)/gherla_epq.lef --liberty $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/gherla_epq_$(corner).lib) \
 		--shift-liberty $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/gherla_epq_shift_$(corner).lib) \
 		--sdc $(VIEW_SDCS) --asynchronous core_rst_n apb_rst_n \
-		--feed-points $(FLOW_BUILD)/reports/feed_points.txt
-	$(MAKE) --no-print-directory -j 3 -k $(VIEW_MAKE_FLAGS) $(VIEW_COMPARISONS)
+		--feed-points $(FLOW_BUILD)/reports/feed_points.txt --kit-liberty $(PLATFORM_DIR)/lib/NLDM \
+		--leakage-reports $(VIEW_LEAKAGES)
 
 # PROJECT CHECKS
 clock-report stack-check: SHELL := /bin/bash

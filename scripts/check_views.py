@@ -12,7 +12,12 @@ STACK = [f"M{number}" for number in range(1, 8)]
 
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(globals().get("__file__", sys.argv[0]))))
-from view_rules import Miss, check_model, check_sdc, read_liberty  # noqa: E402
+from view_rules import (LEAKAGE_TOLERANCE, Miss, block_leakage, cell_leakages, check_leakage, check_model, check_sdc,  # noqa: E402
+                        read_leakage_report, read_liberty)
+
+CORNER_TAGS = {"slow": "SS", "typical": "TT", "fast": "FF"}
+KIT_GROUPS = {"AO": "211120", "INVBUF": "220122", "OA": "211120", "SIMPLE": "211120", "SEQ": "220123"}
+SRAMS = ("fakeram_256x64", "fakeram_256x128", "fakeram7_128x64", "fakeram7_64x256")
 
 
 def split_bit(name):
@@ -88,7 +93,13 @@ def read_block(path):
                 if layer in routed:
                     routed[layer].append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
     # Cell and SRAM shapes are taken as their outlines, the SRAMs' on M1 to M4.
+    counts = {}
+    physical = set()
     for inst in block.getInsts():
+        master = inst.getMaster()
+        counts[master.getName()] = counts.get(master.getName(), 0) + 1
+        if master.getType() in ("CORE_SPACER", "CORE_WELLTAP"):
+            physical.add(master.getName())
         box = inst.getBBox()
         layers = STACK[:4] if inst.getMaster().isBlock() else STACK[:1]
         for layer in layers:
@@ -100,6 +111,8 @@ def read_block(path):
         "supplies": supplies,
         "straps": straps,
         "routed": routed,
+        "counts": counts,
+        "physical": physical,
     }
 
 
@@ -214,6 +227,72 @@ def liberty_ports(path, top):
                 "bits": bits,
             }
     return scalars, buses, pg_pins
+
+
+# LEAKAGE FROM THE KIT'S LIBERTY
+def corner_libraries(folder, corner):
+    """The Liberty files that the flow reads at a corner: the standard cells of
+    the three flavours and the SRAM macros."""
+    tag = CORNER_TAGS[corner]
+    paths = []
+    for vt in ("LVT", "RVT", "SLVT"):
+        for group, release in KIT_GROUPS.items():
+            stem = f"asap7sc7p5t_{group}_{vt}_{tag}_nldm_{release}.lib"
+            found = [name for name in (stem, stem + ".gz") if os.path.isfile(os.path.join(folder, name))]
+            if len(found) != 1:
+                raise Miss(f"{folder}: {len(found)} Liberty files for {group} {vt} {tag}")
+            paths.append(os.path.join(folder, found[0]))
+    paths += [os.path.join(folder, f"{master}.lib") for master in SRAMS]
+    return paths
+
+
+def corner_leakage(folder, corner, block):
+    """The block's leakage with every cell at the kit's state-averaged value,
+    and that of the SRAM macros alone, in W."""
+    leakages = {}
+    for path in corner_libraries(folder, corner):
+        for cell, value in cell_leakages(path).items():
+            if cell in leakages:
+                raise Miss(f"{path}: cell {cell} is in two Liberty files")
+            leakages[cell] = value
+    total, misses = block_leakage(block["counts"], block["physical"], leakages)
+    macros = sum(count * leakages.get(master, 0.0) for master, count in block["counts"].items() if master in SRAMS)
+    return total, macros, misses
+
+
+def model_view(path):
+    match = re.search(r"gherla_epq(_shift)?_(slow|typical|fast)\.lib$", path)
+    if not match:
+        raise Miss(f"{path}: no mode and corner in the file name")
+    return "shift" if match.group(1) else "func", match.group(2)
+
+
+def check_model_leakage(path, top, block, reports, averages):
+    """The model's cell_leakage_power against the leakage that sta found on
+    the hand-off netlist at the same mode and corner, within 1%. The kit's
+    state-averaged sum bounds it as a sanity check: OpenSTA weights each
+    leakage state by its probability and takes the cell's pins as
+    independent, so it finds less than that sum, and never less than the
+    macros alone."""
+    mode, corner = model_view(path)
+    report_path = reports.get((mode, corner))
+    if report_path is None:
+        raise Miss(f"{path}: no hand-off leakage report of {mode} at {corner}")
+    report = read_leakage_report(report_path)
+    misses, leakage = check_leakage(path, top, report["leakage_w"], report_path)
+    placed = sum(count for master, count in block["counts"].items() if master not in block["physical"])
+    if report.get("instances") != placed:
+        misses.append(f"{report_path}: {report.get('instances')} instances, the database places {placed} "
+                      f"besides fill and taps")
+    average, macros, average_misses = averages[corner]
+    if leakage is not None and not macros <= leakage <= average * (1 + LEAKAGE_TOLERANCE):
+        misses.append(f"{path}: cell_leakage_power {leakage:.4e} W lies outside {macros:.4e} W (macros) "
+                      f"to {average:.4e} W (every cell at its state-averaged leakage)")
+    if leakage is not None:
+        print(f"{path}: cell_leakage_power {leakage:.4e} W, hand-off sta {report['leakage_w']:.4e} W "
+              f"({100 * (leakage / report['leakage_w'] - 1):+.3f}%), state-averaged {average:.4e} W "
+              f"({100 * (leakage / average - 1):+.1f}%), macros {macros:.4e} W")
+    return misses, leakage
 
 
 # COMPARISONS
@@ -360,6 +439,8 @@ def main():
     parser.add_argument("--shift-liberty", nargs="+", required=True)
     parser.add_argument("--sdc", nargs="+", required=True)
     parser.add_argument("--asynchronous", nargs="+", required=True)
+    parser.add_argument("--kit-liberty", required=True)
+    parser.add_argument("--leakage-reports", nargs="+", required=True)
     args = parser.parse_args()
 
     misses = []
@@ -391,6 +472,32 @@ def main():
             print(f"{path}: limits on {count} signal pins, no arc on {', '.join(args.asynchronous)}"
                   + (", scan arcs" if path in args.shift_liberty else ""))
             misses += model_misses
+
+        reports = {}
+        for path in args.leakage_reports:
+            match = re.search(r"handoff_leakage_(func|shift)_(slow|typical|fast)\.txt$", path)
+            if not match:
+                raise Miss(f"{path}: no mode and corner in the file name")
+            reports[(match.group(1), match.group(2))] = path
+        averages = {}
+        physical = sum(block["counts"][master] for master in block["physical"])
+        leakages = {}
+        for path in args.liberty + args.shift_liberty:
+            mode, corner = model_view(path)
+            if corner not in averages:
+                averages[corner] = corner_leakage(args.kit_liberty, corner, block)
+                misses += [f"{corner}: {miss}" for miss in averages[corner][2]]
+                print(f"{corner}: {averages[corner][0]:.4e} W state-averaged from the Liberty over "
+                      f"{sum(block['counts'].values()) - physical} instances, {averages[corner][1]:.4e} W of it "
+                      f"in the macros ({physical} fill and tap cells have no Liberty)")
+            model_misses, leakage = check_model_leakage(path, args.top, block, reports, averages)
+            misses += model_misses
+            leakages[(mode, corner)] = leakage
+        for corner in sorted(averages):
+            func, shift = leakages.get(("func", corner)), leakages.get(("shift", corner))
+            if func and shift and abs(shift / func - 1) > LEAKAGE_TOLERANCE:
+                misses.append(f"{corner}: the func and shift models differ in leakage by more than 1% "
+                              f"({func:.4e} W, {shift:.4e} W)")
     except (Miss, OSError) as error:
         misses.append(str(error))
 

@@ -58,6 +58,17 @@ foreach key {setup_wns setup_tns hold_wns hold_tns} {
   puts $out [format "%s %s %s %.3f %s" $key $a $b $difference $verdict]
 }
 
+# LEAKAGE
+# The block's leakage as this timer finds it on the hand-off netlist, which
+# scripts/check_views.py compares with cell_leakage_power of the model.
+set power [sta::design_power [sta::cmd_scene]]
+set stream [open $views/handoff_leakage_${mode}_$corner.txt w]
+puts $stream "# gherla_epq leakage at $corner in $mode mode, from sta::design_power in sta on the hand-off netlist (W)"
+puts $stream "leakage_w [lindex $power 2]"
+puts $stream "macros_w [lindex $power 18]"
+puts $stream "instances [llength [get_cells *]]"
+close $stream
+
 # The hand-off models of this corner must read in the same timer.
 set model [dict get {func gherla_epq shift gherla_epq_shift} $mode]_$corner
 read_liberty $views/$model.lib

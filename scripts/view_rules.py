@@ -1,6 +1,7 @@
 """Rules for the hand-off views that need no database: the Liberty reader,
 the limits and arcs of the timing models, and the stand-alone hand-off SDC.
 Used by scripts/check_views.py and by the unit tests in tests/views."""
+import gzip
 import re
 
 
@@ -213,3 +214,132 @@ def check_sdc(path):
     if not clocks:
         misses.append(f"{path}: creates no clock")
     return misses, len(commands)
+
+
+# LEAKAGE
+POWER_UNITS = {"W": 1.0, "mW": 1e-3, "uW": 1e-6, "nW": 1e-9, "pW": 1e-12, "fW": 1e-15}
+LEAKAGE_TOLERANCE = 0.01
+CELL_OPEN = re.compile(r'^\s*cell\s*\(\s*"?([\w$]+)"?\s*\)\s*\{')
+LEAKAGE_OPEN = re.compile(r"^\s*leakage_power\s*\(\s*\)\s*\{")
+SIMPLE = re.compile(r'^\s*(\w+)\s*:\s*"?([^";]*?)"?\s*;')
+
+
+def power_unit(value, path):
+    match = re.fullmatch(r"1(\w+)", value.strip())
+    if not match or match.group(1) not in POWER_UNITS:
+        raise Miss(f"{path}: leakage_power_unit {value!r} not understood")
+    return POWER_UNITS[match.group(1)]
+
+
+def cell_leakages(path):
+    """{cell: leakage in W} of one Liberty file. A cell's leakage is the sum of
+    its leakage_power groups without a when condition, which the kit gives as
+    the mean over the input states, or else its cell_leakage_power."""
+    opener = gzip.open if path.endswith(".gz") else open
+    unit = None
+    cells = {}
+    cell = None
+    depth = 0
+    cell_depth = None
+    group = None
+    with opener(path, "rt") as stream:
+        for number, line in enumerate(stream, 1):
+            simple = SIMPLE.match(line)
+            if cell is None:
+                match = CELL_OPEN.match(line)
+                if match:
+                    cell = match.group(1)
+                    cell_depth = depth
+                    cells[cell] = {"unconditional": [], "cell": None}
+                elif simple and simple.group(1) == "leakage_power_unit":
+                    unit = power_unit(simple.group(2), path)
+            elif group is not None:
+                if simple:
+                    group[simple.group(1)] = simple.group(2)
+            elif LEAKAGE_OPEN.match(line):
+                group = {}
+                group_depth = depth
+            elif simple and simple.group(1) == "cell_leakage_power":
+                cells[cell]["cell"] = float(simple.group(2))
+            depth += line.count("{") - line.count("}")
+            if group is not None and depth == group_depth:
+                if "value" not in group:
+                    raise Miss(f"{path}:{number}: leakage_power of {cell} without a value")
+                if "when" not in group:
+                    cells[cell]["unconditional"].append(float(group["value"]))
+                group = None
+            if cell is not None and depth == cell_depth:
+                cell = None
+    if unit is None:
+        raise Miss(f"{path}: no leakage_power_unit")
+    leakages = {}
+    for name, found in cells.items():
+        if found["unconditional"]:
+            leakages[name] = sum(found["unconditional"]) * unit
+        elif found["cell"] is not None:
+            leakages[name] = found["cell"] * unit
+    return leakages
+
+
+def block_leakage(counts, physical, leakages):
+    """The block's leakage in W from {master: instances} and {cell: W}.
+    Masters in physical (fill and taps, which the kit has no Liberty for)
+    add nothing; any other master without a leakage is a miss."""
+    total = 0.0
+    misses = []
+    for master, count in sorted(counts.items()):
+        if master in leakages:
+            total += count * leakages[master]
+        elif master not in physical:
+            misses.append(f"master {master} ({count} instances) has no leakage in the corner's Liberty")
+    return total, misses
+
+
+def read_leakage_report(path):
+    """{key: value} of a leakage report (leakage_w, macros_w, instances)."""
+    values = {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 2:
+                raise Miss(f"{path}:{number}: not understood: {line.strip()}")
+            try:
+                values[words[0]] = float(words[1])
+            except ValueError:
+                raise Miss(f"{path}:{number}: not understood: {line.strip()}")
+    if "leakage_w" not in values:
+        raise Miss(f"{path}: no leakage_w line")
+    return values
+
+
+def check_leakage(path, top, expected, source):
+    """cell_leakage_power of the model's cell, in W, against a figure found
+    apart from the model's writer (source names it)."""
+    root = read_liberty(path)
+    libraries = [node for node in root["children"] if node["group"] == "library"]
+    if len(libraries) != 1:
+        raise Miss(f"{path}: {len(libraries)} library groups")
+    cells = [node for node in libraries[0]["children"] if node["group"] == "cell" and node["name"] == top]
+    if len(cells) != 1:
+        raise Miss(f"{path}: no cell {top}")
+    value = cells[0]["attributes"].get("cell_leakage_power")
+    if value is None:
+        return [f"{path}: cell {top} has no cell_leakage_power"], None
+    unit = libraries[0]["attributes"].get("leakage_power_unit")
+    if unit is None:
+        return [f"{path}: no leakage_power_unit"], None
+    try:
+        leakage = float(value) * power_unit(unit, path)
+    except ValueError:
+        return [f"{path}: cell_leakage_power {value!r} is no number"], None
+    if not leakage > 0:
+        return [f"{path}: cell_leakage_power {value} is not positive"], leakage
+    if not expected > 0:
+        return [f"{path}: the leakage from {source} is {expected} W"], leakage
+    error = leakage / expected - 1.0
+    if abs(error) > LEAKAGE_TOLERANCE:
+        return [f"{path}: cell_leakage_power {leakage:.4e} W is {100 * error:+.2f}% from {expected:.4e} W "
+                f"from {source} (limit {100 * LEAKAGE_TOLERANCE:.0f}%)"], leakage
+    return [], leakage
