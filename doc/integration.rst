@@ -64,7 +64,10 @@ and the models give ``VDD`` and ``VSS`` as pg_pins (release-5).
 ``make check-views``, part of ``make signoff``, holds the abstract, the
 models and the SDCs to the routed block and to the rules of the sections
 Constraints and Timing model below, and compares each SDC's timing in a timer
-of its own. It passed in release-5 with no miss.
+of its own. It passed in release-5 with no miss. It now also holds the
+leakage of each model to the leakage that a separate OpenSTA session finds
+on the hand-off netlist (section Leakage in the model), and passed with that
+rule in views on release-5's database.
 
 Grid track share
 ~~~~~~~~~~~~~~~~
@@ -350,6 +353,41 @@ There is no combinational arc in either model, since no input reaches an
 output without a register. ``VDD`` and ``VSS`` are pg_pins with a voltage map
 at the corner's voltage.
 
+Leakage in the model
+~~~~~~~~~~~~~~~~~~~~
+
+Every model carries the block's leakage as the cell's ``cell_leakage_power``,
+in the library's unit (``leakage_power_unit : 1pW``), so that the chip can
+add it up. OpenSTA sums it over every placed instance, the spare cells
+included, in the session that writes the model, with the kit's Liberty of the
+corner and the mode's constants. The SRAMs count at their Liberty figure
+(128.9 uW each), which comes from the typical-only views and is the same at
+every corner. Fill and tap cells have no Liberty in the kit and no device in
+its netlist, so they add nothing. The block has one supply pair, so there is
+no split by rail.
+
+=======  ==============  ===============  =========  ================
+Corner   ``func`` (mW)   ``shift`` (mW)   SRAMs      standard cells
+=======  ==============  ===============  =========  ================
+SS       3.082           3.081            2.449 mW   0.633 mW
+TT       2.537           2.537            2.449 mW   0.088 mW
+FF       2.504           2.504            2.449 mW   0.055 mW
+=======  ==============  ===============  =========  ================
+
+The figures are from views on release-5's database, and the SRAM and
+standard-cell columns are those of the ``func`` models. The SRAM part is an
+estimate, since it rests on the typical-only views.
+
+Note that OpenSTA weights each leakage state of a cell by its probability
+and takes the cell's pins as independent. The kit's states name the output
+pin as well as the inputs, so their weights add up to less than one, and the
+standard cells come out about 31% below the kit's state-averaged figures
+(0.911, 0.129 and 0.080 mW at SS, TT and FF, views on release-5's
+database). The whole block is then 8.3%, 1.6% and 1.0% below its
+state-averaged leakage (3.360, 2.578 and 2.529 mW). The cause was read from
+the OpenSTA source and the kit's Liberty, not traced cell by cell. A chip
+budget that needs the state-averaged figure should take the second set.
+
 Limits at the pins
 ~~~~~~~~~~~~~~~~~~
 
@@ -402,8 +440,9 @@ assertion length (section Resets).
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Power. The files carry no power tables. The block's power is 96.3 mW at TT
-  on the workload run (release-5 sign-off), 69.5 mW of it in the SRAMs.
+- Dynamic power. The files carry the leakage (above) but no internal or
+  switching power tables. The block's power is 96.3 mW at TT on the workload
+  run (release-5 sign-off), 69.5 mW of it in the SRAMs.
 - Paths inside the block. They are the block's own sign-off, and its SRAM
   paths are estimates, because the SRAM timing comes from typical-only views
   derated by 10%.

@@ -149,7 +149,7 @@ LEAKAGE_UNIT = re.compile(r'^\s*leakage_power_unit\s*:\s*"?1(\w+)"?\s*;$')
 def read_leakage(path):
     """The block's leakage in W from the report of flow/timing_model.tcl."""
     values = {}
-    for number, line in enumerate(read_lines(path), 1):
+    for line in read_lines(path):
         words = line.split()
         if len(words) == 2 and words[0] in ("leakage_w", "standard_cells_w", "macros_w"):
             values[words[0]] = float(words[1])
@@ -217,9 +217,9 @@ def finish(args):
     cells = 0
     for line in limit_lines:
         unit = LEAKAGE_UNIT.match(line)
-        if unit and pin is None:
-            if unit.group(1) not in POWER_UNITS:
-                raise Fault(f"leakage_power_unit 1{unit.group(1)} not understood")
+        if "leakage_power_unit" in line and pin is None:
+            if not unit or unit.group(1) not in POWER_UNITS:
+                raise Fault(f"not understood: {line.strip()}")
             leakage_unit = POWER_UNITS[unit.group(1)]
         if re.match(r'^  cell\s*\("?[\w$]+"?\)\s*\{$', line):
             cells += 1

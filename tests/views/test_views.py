@@ -163,11 +163,110 @@ class FinishModel(Folder):
         # The setup of scan_in[0] is the larger of 20 (0 ps) and 30 (limit).
         self.assertIn('values("30.00000");', text)
         self.assertEqual(view_rules.check_model(out, "top", ["rst_n"], True)[0], [])
+        # 2.5367 mW in the picowatts that finish_model.py declares.
+        self.assertIn("leakage_power_unit : 1pW;", text)
+        self.assertIn("cell_leakage_power : 2536700000.0;", text)
+        self.assertEqual(view_rules.check_leakage(out, "top", 2.5367e-3, "report")[0], [])
 
     def test_missing_port_limit_fails(self):
         result, _ = self.run_finish(self.LIMITS.replace("input scan_en 14.01 320.00\n", ""))
         self.assertNotEqual(result.returncode, 0)
         self.assertIn("port limits differ", result.stderr)
+
+    def test_missing_leakage_report_line_fails(self):
+        result, _ = self.run_finish(self.LIMITS, "# leakage\nmacros_w 2.4491e-03\n")
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("no positive leakage_w", result.stderr)
+
+
+KIT_LIBERTY = """library (kit) {
+  leakage_power_unit : "1pW";
+  cell (AND2x2) {
+    area : 0.087;
+    leakage_power () {
+      value : 1200;
+      when : "(A * B * Y)";
+      related_pg_pin : VDD;
+    }
+    leakage_power () {
+      value : 1000;
+      related_pg_pin : VDD;
+    }
+    leakage_power () {
+      value : 0;
+      related_pg_pin : VSS;
+    }
+    pin (Y) {
+      direction : output;
+    }
+  }
+  cell (TIEHI) {
+    leakage_power () {
+      value : 300;
+      when : "!A";
+    }
+  }
+}
+"""
+
+SRAM_LIBERTY = """library(sram) {
+    leakage_power_unit : "1uW";
+    cell(ram) {
+    area : 700;
+    cell_leakage_power : 128.900;
+    }
+}
+"""
+
+
+class Leakage(Folder):
+    def leakages(self):
+        values = view_rules.cell_leakages(self.write("kit.lib", KIT_LIBERTY))
+        values.update(view_rules.cell_leakages(self.write("sram.lib", SRAM_LIBERTY)))
+        return values
+
+    def test_state_averaged_and_cell_leakage(self):
+        values = self.leakages()
+        self.assertAlmostEqual(values["AND2x2"], 1000e-12)
+        self.assertAlmostEqual(values["ram"], 128.9e-6)
+        self.assertNotIn("TIEHI", values)
+
+    def test_block_sum_skips_fill_only(self):
+        values = self.leakages()
+        total, misses = view_rules.block_leakage({"AND2x2": 10, "ram": 2, "FILLER": 50}, {"FILLER"}, values)
+        self.assertEqual(misses, [])
+        self.assertAlmostEqual(total, 10 * 1000e-12 + 2 * 128.9e-6)
+        _, misses = view_rules.block_leakage({"AND2x2": 10, "TIEHI": 1}, set(), values)
+        self.assertTrue(any("TIEHI" in miss for miss in misses), misses)
+
+    def model_with(self, line):
+        text = model(good_pins()).replace('  time_unit : "1ps";', '  time_unit : "1ps";\n  leakage_power_unit : 1pW;')
+        return self.write("m.lib", text.replace("  cell (top) {", "  cell (top) {\n" + line if line else "  cell (top) {"))
+
+    def test_model_within_one_percent_passes(self):
+        misses, value = view_rules.check_leakage(self.model_with("    cell_leakage_power : 2536745043.5;"),
+                                                 "top", 2.5367e-3, "report")
+        self.assertEqual(misses, [])
+        self.assertAlmostEqual(value, 2.5367450435e-3)
+
+    def test_missing_leakage_fails(self):
+        misses, _ = view_rules.check_leakage(self.model_with(""), "top", 2.5367e-3, "report")
+        self.assertTrue(any("no cell_leakage_power" in miss for miss in misses), misses)
+
+    def test_leakage_ten_percent_off_fails(self):
+        misses, _ = view_rules.check_leakage(self.model_with("    cell_leakage_power : 2790419547.9;"),
+                                             "top", 2.5367e-3, "report")
+        self.assertTrue(any("+10.00%" in miss for miss in misses), misses)
+
+    def test_zero_leakage_fails(self):
+        misses, _ = view_rules.check_leakage(self.model_with("    cell_leakage_power : 0;"), "top", 2.5367e-3,
+                                             "report")
+        self.assertTrue(any("not positive" in miss for miss in misses), misses)
+
+    def test_report_without_total_fails(self):
+        path = self.write("leakage.txt", "# report\nmacros_w 2.4e-3\n")
+        with self.assertRaises(view_rules.Miss):
+            view_rules.read_leakage_report(path)
 
 
 if __name__ == "__main__":
