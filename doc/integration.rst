@@ -64,7 +64,7 @@ and the models give ``VDD`` and ``VSS`` as pg_pins (release-5).
 ``make check-views``, part of ``make signoff``, holds the abstract, the
 models and the SDCs to the routed block and to the rules of the sections
 Constraints and Timing model below, and compares each SDC's timing in a timer
-of its own. It passed in release-5 with no miss. It now also holds the
+of its own. It passed in release-5 with no miss. It also holds the
 leakage of each model to the leakage that a separate OpenSTA session finds
 on the hand-off netlist (section Leakage in the model), and passed with that
 rule in views on release-5's database.
@@ -366,13 +366,13 @@ every corner. Fill and tap cells have no Liberty in the kit and no device in
 its netlist, so they add nothing. The block has one supply pair, so there is
 no split by rail.
 
-=======  ==============  ===============  =========  ================
-Corner   ``func`` (mW)   ``shift`` (mW)   SRAMs      standard cells
-=======  ==============  ===============  =========  ================
-SS       3.082           3.081            2.449 mW   0.633 mW
-TT       2.537           2.537            2.449 mW   0.088 mW
-FF       2.504           2.504            2.449 mW   0.055 mW
-=======  ==============  ===============  =========  ================
+=======  ==============  ===============  ============  =====================
+Corner   ``func`` (mW)   ``shift`` (mW)   SRAMs (mW)    standard cells (mW)
+=======  ==============  ===============  ============  =====================
+SS       3.082           3.081            2.449         0.633
+TT       2.537           2.537            2.449         0.088
+FF       2.504           2.504            2.449         0.055
+=======  ==============  ===============  ============  =====================
 
 The figures are from views on release-5's database, and the SRAM and
 standard-cell columns are those of the ``func`` models. The SRAM part is an
