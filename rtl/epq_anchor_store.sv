@@ -28,6 +28,7 @@ module epq_anchor_store #(
   logic               window_clk;
   logic               next_word_clk;
   logic               low_half_clk;
+  logic               operand_clk;
 
   logic               anchor_write;
   logic               fill_read;
@@ -193,7 +194,17 @@ module epq_anchor_store #(
   assign west_word = row[0] ? window[7] : window[8];
   assign east_word = row[0] ? window[8] : window[9];
 
-  always_ff @(posedge stage_clk) begin
+  // The neighbors feed only the context multipliers, whose products pass
+  // one discards. They hold through pass one, so that the multipliers do not
+  // switch (half of the logic power in the workload of run release-5).
+  epq_clock_gate u_operand_gate (
+    .clk       (clk),
+    .enable    (advance && operand_slot[8]),
+    .scan_en   (scan_en),
+    .gated_clk (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       neighbors[32*lane +: 8] <= north_inside ? north_word[32*group + 8*lane +: 8] : 8'd0;
       neighbors[32*lane + 8 +: 8] <= south_inside ? south_word[32*group + 8*lane +: 8] : 8'd0;

@@ -8,6 +8,7 @@ module epq_context_mac #(
 
   input  logic [LANES*32-1:0]  neighbors,       // stage 2, {east, west, south, north} a lane
   input  logic [LANES*64-1:0]  weights,         // stage 2, weight j of lane k at [64k+8j+7:64k+8j]
+  input  logic                 operand_pass,    // stage 2
   input  logic                 pass_two,        // stage 3
 
   output logic [LANES*14-1:0]  context_mean,    // stage 4
@@ -15,6 +16,7 @@ module epq_context_mac #(
 );
 
   logic               stage_clk;
+  logic               product_clk;
   logic [LANES*128-1:0] product;        // tap t of lane k at [128k+16t+15:128k+16t]
   logic [LANES*18-1:0]  mean_sum;
   logic [LANES*18-1:0]  scale_sum;
@@ -28,8 +30,16 @@ module epq_context_mac #(
 
   // PRODUCTS
   // Weights 0 to 3 feed the mean and 4 to 7 the scale, in the neighbor
-  // order north, south, west, east.
-  always_ff @(posedge stage_clk) begin
+  // order north, south, west, east. Pass one discards the products, so the
+  // register holds then, as its operands do.
+  epq_clock_gate u_product_gate (
+    .clk       (clk),
+    .enable    (advance && operand_pass),
+    .scan_en   (scan_en),
+    .gated_clk (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       for (int tap = 0; tap < 8; tap++) begin
         product[128*lane + 16*tap +: 16] <= $signed(weights[64*lane + 8*tap +: 8]) *

@@ -3,6 +3,7 @@ module epq_regfile (
   input  logic         clk,
   input  logic         rst_port,
   input  logic         rst_logic,
+  input  logic         scan_en,
 
   // APB handshake
   input  logic         req,
@@ -384,9 +385,20 @@ module epq_regfile (
   end
 
   // STAGING
-  // Each part has its own constant select, so every reader of the RTL
-  // builds the same per-part enables.
-  always_ff @(posedge clk) begin
+  // The staging registers load only on APB writes to the data windows, so
+  // their clock is gated (the workload's power report showed them clocked in
+  // every cycle). Each part has its own constant select, so every reader of
+  // the RTL builds the same per-part enables.
+  logic staging_clk;
+
+  epq_clock_gate u_staging_gate (
+    .clk       (clk),
+    .enable    (write_strobe && (hit_table_data || hit_weight_data)),
+    .scan_en   (scan_en),
+    .gated_clk (staging_clk)
+  );
+
+  always_ff @(posedge staging_clk) begin
     for (int part = 0; part < 3; part++) begin
       if (write_strobe && hit_table_data && table_entry == 2'(part))
         table_staging_q[32*part +: 32] <= access_wdata_q;

@@ -18,6 +18,7 @@ module epq_sequencer (
   output logic       s1_valid,
   output logic       s1_bank,
   output logic [8:0] s1_slot,
+  output logic       s2_pass,
   output logic       s3_pass,
   output logic       s6_valid,
   output logic       s6_bank,
@@ -97,6 +98,7 @@ module epq_sequencer (
   assign s1_valid = stage_valid[1];
   assign s1_bank = stage_bank[1];
   assign s1_slot = stage_slot[1];
+  assign s2_pass = stage_slot[2][8];
   assign s3_pass = stage_slot[3][8];
   assign s6_valid = stage_valid[6];
   assign s6_bank = stage_bank[6];

@@ -23,6 +23,7 @@ module epq_weight_store (
   logic          stage_clk;
   logic          group0_clk;
   logic          group1_clk;
+  logic          operand_clk;
   logic          fetch;
   logic          host_access;
   logic          macro_enable;
@@ -113,7 +114,16 @@ module epq_weight_store (
     operand_group <= s0_group;
   end
 
-  always_ff @(posedge stage_clk) begin
+  // The weights feed only the context multipliers, whose products pass one
+  // discards, so they hold through pass one.
+  epq_clock_gate u_operand_gate (
+    .clk       (clk),
+    .enable    (advance && s1_slot[8]),
+    .scan_en   (scan_en),
+    .gated_clk (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     weights <= operand_group ? group1_weights : group0_weights;
   end
 

@@ -119,6 +119,7 @@ module gherla_epq #(
     .clk             (core_clk),
     .rst_port        (core_rst_port),
     .rst_logic       (core_rst),
+    .scan_en         (scan_en),
     .req             (request),
     .req_addr        (request_addr),
     .req_write       (request_write),
@@ -213,6 +214,7 @@ module gherla_epq #(
   logic          s1_valid;
   logic          s1_bank;
   logic [8:0]    s1_slot;
+  logic          s2_pass;
   logic          s3_pass;
   logic          s6_valid;
   logic          s6_bank;
@@ -238,6 +240,7 @@ module gherla_epq #(
     .s1_valid       (s1_valid),
     .s1_bank        (s1_bank),
     .s1_slot        (s1_slot),
+    .s2_pass        (s2_pass),
     .s3_pass        (s3_pass),
     .s6_valid       (s6_valid),
     .s6_bank        (s6_bank),
@@ -322,6 +325,7 @@ module gherla_epq #(
     .advance       (advance),
     .neighbors     (neighbors),
     .weights       (weights),
+    .operand_pass  (s2_pass),
     .pass_two      (s3_pass),
     .context_mean  (context_mean),
     .context_scale (context_scale)
