@@ -620,6 +620,37 @@ puts "leaf clusters: $leaf_moved drivers moved to their registers, $leaf_copies 
 
 repair_clock_slew "clock slew on the leaf clusters"
 
+# LEAF SIZING
+# The leaf copies take the tree builder's cell, mostly BUFx12f, for a cluster
+# of at most 16 registers within 20 um. Every buffer that drives registers
+# therefore starts again from BUFx4, and the slew repair grows those whose
+# loads then see over the target. In run release-5 these buffers drew 2/3 of
+# the clock power. Buffers that drive only buffers and gates keep their size,
+# so that the insertion delay stays near the tree builder's.
+set leaf_cell BUFx4_ASAP7_75t_L
+set downsized 0
+foreach net [concat [clock_nets $core_clk_net] [clock_nets [[$block findBTerm apb_clk] getNet]]] {
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+    continue
+  }
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" &&
+        ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  set inst [$driver getInst]
+  if {$registers > 0 && [[$inst getMaster] getName] ne $leaf_cell} {
+    $inst swapMaster [[ord::get_db] findMaster $leaf_cell]
+    incr downsized
+  }
+}
+estimate_parasitics -placement
+puts "leaf sizing: $downsized buffers of registers set to $leaf_cell"
+repair_clock_slew "clock slew after leaf sizing"
+
 # STAGE GATES AND TAP DELAY
 # The target is set once, from the latest of the ungated band means and of
 # what each gated tree gives from its register net. A band whose ungated
@@ -775,6 +806,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR
+puts "[keep_nets_of_kept_cells] nets of kept cells kept out of repair"
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement

@@ -34,25 +34,7 @@ report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_drv_b
 # pins: on the backend-2 database two swaps showed +2.4 ps here and -13.4 ps
 # at sign-off. Buffer removal is left out too, since its slew estimate
 # crashes on the routed database.
-# The nets of cells kept out of repair (the located cdr_ready buffers) are
-# kept out too: otherwise setup repair rebuffers the net into them and stops
-# on moving a kept cell's pin (ODB-0370, seen on release-1's database once
-# setup at SS was negative).
-set kept_nets [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set kept_nets [$net getName] $net
-      }
-    }
-  }
-}
-foreach net [dict values $kept_nets] {
-  $net setDoNotTouch 1
-}
-puts "ECO: [dict size $kept_nets] nets of kept cells kept out of repair"
+puts "ECO: [keep_nets_of_kept_cells] nets of kept cells kept out of repair"
 
 set masters [dict create]
 set placement [dict create]

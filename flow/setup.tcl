@@ -54,3 +54,26 @@ proc fail_stage {message} {
   puts "FLOW ERROR: $message"
   exit 1
 }
+
+# KEPT NETS
+# The nets of cells kept out of repair (the located cdr_ready buffers) are
+# kept out too. Otherwise setup repair rebuffers such a net into them and
+# stops on moving a kept cell's pin (ODB-0370), as it did once in the ECO of
+# release-1 and once after the tree.
+proc keep_nets_of_kept_cells {} {
+  set kept_nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set kept_nets [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach net [dict values $kept_nets] {
+    $net setDoNotTouch 1
+  }
+  return [dict size $kept_nets]
+}
