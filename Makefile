@@ -21,4 +21,13 @@ CHECK_DB ?= build/flow/4_gplace.odb
 
 .PHONY: check-floorplan
 check-floorplan:
-	CHECK_DB=$(CHECK_DB) openroad -exit -no_init scripts/check_floorplan.tcl
+	CHECK_DB=$(CHECK_DB) PIN_PLAN=$(PIN_PLAN) openroad -exit -no_init scripts/check_floorplan.tcl
+
+# PIN PLAN
+# The released boundary, regenerated only on request from a named database.
+.PHONY: pin-plan
+pin-plan:
+	@test -f "$(PIN_PLAN_DB)" || { echo "pin-plan: set PIN_PLAN_DB to a final database"; exit 1; }
+	@test -n "$(PIN_PLAN_SOURCE)" || { echo "pin-plan: set PIN_PLAN_SOURCE to the release, run and commit of that database"; exit 1; }
+	PIN_PLAN_DB=$(PIN_PLAN_DB) PIN_PLAN_DEF=$(PIN_PLAN) PIN_PLAN_SOURCE="$(PIN_PLAN_SOURCE)" \
+		openroad -exit -no_init -threads 4 scripts/pin_plan.tcl
