@@ -139,6 +139,40 @@ tapcell -distance 25 \
 # changes once the base layers are out.
 source $::env(SCRIPTS_DIR)/spare_cells.tcl
 
+# PINS
+# The boundary is the chip's interface, so every signal pin is created from
+# the released pin plan with its layer and rectangle, fixed (FIXED in DEF is
+# FIRM in the database). The die and the rows, cut around the macros, must be
+# the plan's as well, or the pins would no longer sit at the die edge.
+source $::env(FLOW_DIR)/pin_plan_procs.tcl
+if {[catch {read_pin_plan $::env(PIN_PLAN)} plan]} {
+  fail_stage $plan
+}
+set outline_differences [plan_outline_differences $block $plan]
+if {[llength $outline_differences]} {
+  fail_stage "outline or rows differ from $::env(PIN_PLAN): [join [lrange $outline_differences 0 4] {, }]"
+}
+set tech [ord::get_db_tech]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || ![dict exists $plan pins $name]} {
+    continue
+  }
+  set planned [dict get $plan pins $name]
+  set layer [$tech findLayer [dict get $planned layer]]
+  if {$layer eq "NULL"} {
+    fail_stage "$name is planned on [dict get $planned layer], which the technology lacks"
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer {*}[dict get $planned box]
+  $bpin setPlacementStatus FIRM
+}
+set pin_differences [plan_pin_differences $block $plan]
+puts "pins from $::env(PIN_PLAN): [dict size [dict get $plan pins]] planned, [llength $pin_differences] differences"
+if {[llength $pin_differences]} {
+  fail_stage "pins differ from $::env(PIN_PLAN): [join [lrange $pin_differences 0 4] {, }]"
+}
+
 # CHECKS
 source $::env(FLOW_DIR)/macro_checks.tcl
 

@@ -12,6 +12,7 @@ CORE_HEIGHT ?= 174.96
 ECO_CLOCK_BALANCE ?= 0
 
 STAMP := bash scripts/flow_stamp.sh
+PIN_PLAN ?= flow/pin_plan.def
 ORFS_WORK := $(abspath $(FLOW_BUILD))/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/gherla_epq/base
 ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/gherla_epq/base
@@ -93,7 +94,7 @@ $(FLOW_BUILD)/units/synth_stat.txt: $(FLOW_BUILD)/synth.hash $(PLATFORM_BUILD)/a
 # PLACE AND ROUTE STAGES
 # Stages time the design in func mode, where the SDC holds scan_en low.
 FLOW_ENV = FLOW_DIR=flow SCRIPTS_DIR=scripts PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC_FILE) \
-	REPORT_DIR=$(FLOW_BUILD)/reports CORE_HEIGHT=$(CORE_HEIGHT)
+	REPORT_DIR=$(FLOW_BUILD)/reports CORE_HEIGHT=$(CORE_HEIGHT) PIN_PLAN=$(PIN_PLAN)
 
 FLOW_RUN = mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports && \
 	$(FLOW_ENV) FLOW_INPUT=$(2) FLOW_OUTPUT=$@ $(3) \
@@ -106,7 +107,8 @@ FLOW_REPORT = $(FLOW_ENV) FLOW_INPUT=$@ REPORT_NAME=$(1) \
 
 $(FLOW_BUILD)/floorplan.hash: $(PLATFORM_BUILD)/asap7.hash $(NETLIST) FORCE
 	@$(STAMP) $@ $(PLATFORM_BUILD)/asap7.hash $(NETLIST) $(SDC_FILE) flow/setup.tcl \
-		flow/floorplan.tcl flow/macro_checks.tcl scripts/scan_swap.tcl scripts/spare_cells.tcl "CORE_HEIGHT=$(CORE_HEIGHT)"
+		flow/floorplan.tcl flow/macro_checks.tcl scripts/scan_swap.tcl scripts/spare_cells.tcl "CORE_HEIGHT=$(CORE_HEIGHT)" \
+		$(PIN_PLAN) flow/pin_plan_procs.tcl scripts/pin_plan.tcl
 
 $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/floorplan.hash $(PLATFORM_BUILD)/asap7.done
 	$(call FLOW_RUN,floorplan,$(NETLIST))
@@ -118,7 +120,8 @@ $(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/pdn.hash | $(FLOW_BUILD)/2_floorplan.odb
 	$(call FLOW_RUN,pdn,$(FLOW_BUILD)/2_floorplan.odb)
 
 $(FLOW_BUILD)/gplace.hash: $(FLOW_BUILD)/pdn.hash FORCE
-	@$(STAMP) $@ $(FLOW_BUILD)/pdn.hash flow/global_place.tcl flow/pin_checks.tcl flow/macro_checks.tcl scripts/scan_stitch.tcl
+	@$(STAMP) $@ $(FLOW_BUILD)/pdn.hash flow/global_place.tcl flow/pin_checks.tcl flow/macro_checks.tcl scripts/scan_stitch.tcl \
+		$(PIN_PLAN) flow/pin_plan_procs.tcl
 
 $(FLOW_BUILD)/4_gplace.odb: $(FLOW_BUILD)/gplace.hash | $(FLOW_BUILD)/3_pdn.odb
 	$(call FLOW_RUN,global_place,$(FLOW_BUILD)/3_pdn.odb)

@@ -28,3 +28,17 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "pins on supply straps: $pin_shorts"
+
+# PIN PLAN
+source $::env(FLOW_DIR)/pin_plan_procs.tcl
+if {[catch {read_pin_plan $::env(PIN_PLAN)} plan]} {
+  puts "pin plan not read: $plan"
+  set pin_moves 1
+} else {
+  set moves [plan_pin_differences $block $plan]
+  foreach move [lrange $moves 0 9] {
+    puts "  $move"
+  }
+  set pin_moves [llength $moves]
+}
+puts "pins that differ from $::env(PIN_PLAN): $pin_moves"

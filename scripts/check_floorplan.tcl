@@ -174,6 +174,19 @@ foreach bterm [$block getBTerms] {
 report pins [expr {$pin_count > 0 && ![llength $misplaced]}] \
   "$pin_count signal pins, [llength $misplaced] off their edge or layer[expr {[llength $misplaced] ? " ([lrange $misplaced 0 4])" : ""}]"
 
+# PIN PLAN
+# Every signal pin keeps the layer and rectangle of the released pin plan.
+set root [file dirname [file dirname [file normalize [info script]]]]
+source [file join $root flow pin_plan_procs.tcl]
+set plan_path [expr {[info exists ::env(PIN_PLAN)] ? $::env(PIN_PLAN) : [file join $root flow pin_plan.def]}]
+if {[catch {read_pin_plan $plan_path} plan]} {
+  report pin_plan 0 "plan not read: $plan"
+} else {
+  set moves [plan_pin_differences $block $plan]
+  report pin_plan [expr {![llength $moves]}] \
+    "[dict size [dict get $plan pins]] planned pins, [llength $moves] differ from $plan_path[expr {[llength $moves] ? " ([lrange $moves 0 4])" : ""}]"
+}
+
 # MACRO ORIENTATION
 # The SRAM pins sit on M4 at a 0.048 um pitch along one edge and have no legal access when
 # turned by 90 degrees.
@@ -425,5 +438,5 @@ if {$stitched_inputs == 0} {
     $loose scan flops off the chains, [llength $spare_flops] spare flops left out[expr {[llength $chain_faults] ? ", [lrange $chain_faults 0 4]" : ""}]"
 }
 
-puts "check_floorplan: $misses of 8 items missed on $::env(CHECK_DB)"
+puts "check_floorplan: $misses of 9 items missed on $::env(CHECK_DB)"
 exit [expr {$misses ? 1 : 0}]
