@@ -536,7 +536,11 @@ east.
 - A 15 um strip on the east edge holds the output skid.
 
 Pins are placed by group. The horizontal layers M4 and M6 serve the east and
-west edges, and the vertical layer M5 the south edge.
+west edges, and the vertical layer M5 the south edge. The block's boundary is
+the chip's interface, so the pins keep the places of release 1.3 from one
+release to the next. The flow reads them with the die and the rows from the
+pin plan (``flow/pin_plan.def``, generated from that release's final
+database) and places no pin of its own.
 
 ==========================================  =====  ======  ====
 Pins                                        Edge   Layers  Count
