@@ -142,15 +142,15 @@ source $::env(SCRIPTS_DIR)/spare_cells.tcl
 # PINS
 # The boundary is the chip's interface, so every signal pin is created from
 # the released pin plan with its layer and rectangle, fixed (FIXED in DEF is
-# FIRM in the database). The die and the rows, cut around the macros, must be
-# the plan's as well, or the pins would no longer sit at the die edge.
+# FIRM in the database). The die, the macros and the rows cut around them
+# must be the plan's as well, or the pins would no longer sit at the die edge.
 source $::env(FLOW_DIR)/pin_plan_procs.tcl
 if {[catch {read_pin_plan $::env(PIN_PLAN)} plan]} {
   fail_stage $plan
 }
-set outline_differences [plan_outline_differences $block $plan]
+set outline_differences [concat [plan_outline_differences $block $plan] [plan_macro_differences $block $plan]]
 if {[llength $outline_differences]} {
-  fail_stage "outline or rows differ from $::env(PIN_PLAN): [join [lrange $outline_differences 0 4] {, }]"
+  fail_stage "outline, rows or macros differ from $::env(PIN_PLAN): [join [lrange $outline_differences 0 4] {, }]"
 }
 set tech [ord::get_db_tech]
 foreach bterm [$block getBTerms] {

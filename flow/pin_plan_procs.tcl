@@ -3,7 +3,7 @@
 # writes. Any other line is an error, so that an edit the reader does not
 # understand can never pass as an empty or partial plan.
 proc read_pin_plan {path} {
-  set plan [dict create rows {} pins {}]
+  set plan [dict create rows {} pins {} macros {}]
   set number {(-?\d+)}
   set point "\\( $number $number \\)"
   set file [open $path]
@@ -14,7 +14,7 @@ proc read_pin_plan {path} {
     set line [string trim $line]
     if {$line eq "" || [string index $line 0] eq "#" ||
         [regexp {^(VERSION \S+|DIVIDERCHAR "/"|BUSBITCHARS "\[\]") ;$} $line] ||
-        $line in {"END PINS" "END DESIGN"}} {
+        $line in {"END PINS" "END COMPONENTS" "END DESIGN"}} {
       continue
     }
     if {[regexp {^DESIGN (\S+) ;$} $line -> design]} {
@@ -31,6 +31,14 @@ proc read_pin_plan {path} {
         error "$path line $line_number has the unknown orientation $orient"
       }
       dict lappend plan rows [list $site $x $y [dict get $odb_orient $orient] $count $step]
+    } elseif {[regexp {^COMPONENTS (\d+) ;$} $line -> macro_count]} {
+    } elseif {[regexp "^- (\\S+) (\\S+) \\+ FIXED $point (\\S+) ;\$" $line -> name master x y orient]} {
+      set odb_orient {N R0 W R90 S R180 E R270 FN MY FE MYR90 FS MX FW MXR90}
+      if {![dict exists $odb_orient $orient]} {
+        close $file
+        error "$path line $line_number has the unknown orientation $orient"
+      }
+      dict set plan macros $name [list $master $x $y [dict get $odb_orient $orient]]
     } elseif {[regexp {^PINS (\d+) ;$} $line -> pin_count]} {
     } elseif {[regexp "^- (\\S+) \\+ NET \\S+ \\+ DIRECTION (\\S+) \\+ USE (\\S+) \\+ PORT \\+ LAYER (\\S+)\
         $point $point \\+ FIXED $point N ;\$" $line -> name direction use layer \
@@ -93,6 +101,34 @@ proc plan_outline_differences {block plan} {
     }
     lappend differences "[llength $built] rows against the plan's [llength $planned]:\
       $only_built not in the plan, $only_planned of the plan missing"
+  }
+  return $differences
+}
+
+# MACROS
+proc plan_macro_differences {block plan} {
+  set differences {}
+  set seen {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    lappend seen $name
+    set built [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    set planned_name [lsearch -inline -exact [lmap key [dict keys [dict get $plan macros]] {string map {\\ {}} $key}] $name]
+    if {$planned_name eq ""} {
+      lappend differences "macro $name is not in the plan"
+      continue
+    }
+    foreach key [dict keys [dict get $plan macros]] {
+      if {[string map {\\ {}} $key] eq $name && [dict get $plan macros $key] ne $built} {
+        lappend differences "macro $name is {$built}, plan {[dict get $plan macros $key]}"
+      }
+    }
+  }
+  if {[llength $seen] != [dict size [dict get $plan macros]]} {
+    lappend differences "[llength $seen] macros against the plan's [dict size [dict get $plan macros]]"
   }
   return $differences
 }
