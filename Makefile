@@ -7,6 +7,7 @@ all: place
 include tb/tb.mk
 include flow/flow.mk
 include flow/scan.mk
+include flow/power.mk
 include flow/backend.mk
 include flow/ir.mk
 include flow/checks.mk
