@@ -722,6 +722,57 @@ A second pass on that routed block (``ECO_CLOCK_BALANCE=2``, probe
 balance-2) reached 31.7 ps, with six SRAM leads still above 60 ps. The
 plan's 30 ps and 40 to 60 ps stand, and are open.
 
+Power
+-----
+
+The workload (``+test=workload``, four channels a cycle with the coder
+always ready) sets the power budget: at most 90.9 mW at TT over the bench's
+traffic window, which leaves the logic and clock at most 80% of what release
+1.3 drew. The SRAMs dominate and are not touched here. Each is already
+clocked only when its owner reads or writes it, and 44.0 mW of their 69.5 mW
+in release-5 is the specified power per macro.
+
+In release-5 the logic and clock drew 26.8 mW (``make power-breakdown`` on
+sign-off's instance table, ``runs/excerpts/release-5/power_breakdown.txt``):
+
+=====================================  ========  ======================================
+Class                                  mW        Main part
+=====================================  ========  ======================================
+combinational logic                    11.57     context MAC 5.84
+clock buffers                          7.50      leaf level 5.39, of 1,446 buffers
+registers behind a stage gate          6.30      context MAC 1.38, anchor window 0.86
+registers on the bare clock            1.27      register file 0.66, spare flops 0.17
+clock gates                            0.18
+=====================================  ========  ======================================
+
+``make register-duty`` gives the share of the window in which each register
+group loads a new value (``runs/excerpts/release-5/register_duty.txt``).
+Every stage gate of the pipeline is open in all cycles of the workload,
+because the coder never stalls it, so the stage gates save nothing here. Two
+things were clocked for no use:
+
+- The context multipliers' operands (``neighbors``, 128 bits, and
+  ``weights``, 256 bits) and their 512 product bits loaded in 86% of the
+  cycles, but pass one clears the context terms after the products. Their
+  registers now sit behind gates that open only for pass-two slots
+  (``u_anchor_store.u_operand_gate``, ``u_weight_store.u_operand_gate``,
+  ``u_context_mac.u_product_gate``), so the multipliers' inputs hold through
+  pass one and the 16,000 cells of the array do not switch then. The
+  sequencer gives the stage-2 pass bit for the product gate.
+- The register file's staging registers (320 bits) load only on APB writes to
+  the data windows and were on the bare clock. They now have their own gate
+  (``u_regfile.u_staging_gate``). The other rarely loaded registers of the
+  register file are the endpoints or sources of the APB crossings and keep
+  their enables, so that the crossings keep their checked structure.
+
+The clock tree's leaf buffers drove 2/3 of its power. The tree builder and
+the leaf step used BUFx12f for clusters of at most 16 registers, so the tree
+stage now sets every buffer that drives registers to BUFx4 and lets the slew
+repair grow those over 60 ps at SS. Making the buffers above them BUFx8 as
+well saved another 0.33 mW on release-5's placement but added 20 ps of
+insertion and 13 ps of setup loss before repair, so they keep the tree
+builder's cell.
+
 Vt mix
 ------
 
