@@ -222,11 +222,19 @@ foreach entry $lines {
       }
       set target [dict get $ties $value]
       set current [dict get $ties [expr {1 - $value}]]
-      if {[$target getNet] ne "NULL"} {
-        stop_at $number "version bit $bit is already driven by the $value tie [[$target getInst] getName]"
-      }
       if {[$current getNet] eq "NULL"} {
         stop_at $number "neither tie of version bit $bit drives a net"
+      }
+      set parked [$target getNet]
+      if {$parked ne "NULL"} {
+        if {$parked eq [$current getNet]} {
+          stop_at $number "both ties of version bit $bit drive [$parked getName]"
+        }
+        set loads [lmap iterm [$parked getITerms] {expr {$iterm eq $target ? [continue] : $iterm}}]
+        if {[llength $loads] + [llength [$parked getBTerms]] > 0} {
+          stop_at $number "version bit $bit is already driven by the $value tie [[$target getInst] getName]\
+            ([$parked getName] has [expr {[llength $loads] + [llength [$parked getBTerms]]}] loads)"
+        }
       }
       lappend edits [list revision $number $bit $value $current $target]
     }
@@ -729,15 +737,18 @@ foreach edit $edits {
     revision {
       lassign $edit kind number bit value current target
       set net [$current getNet]
+      set parked [$target getNet]
       release [$current getInst]
       release $net
       $current disconnect
       connect_pin $target $net
 
-      # The tie that gave up the bit keeps an output net without loads, which
-      # has no wire. Sign-off's frozen check counts a cell only while one of
-      # its pins is on a net, and would count a tie left open as removed.
-      set vacant [new_net revision${bit}_vacant]
+      # The tie that gave up the bit takes the output net without loads that
+      # the other tie leaves, so the two ties swap nets and no net is added
+      # or removed. A base whose partner tie has no net gets a new one.
+      # Sign-off's frozen check counts a cell only while one of its pins is
+      # on a net, and would count a tie left open as removed.
+      set vacant [expr {$parked ne "NULL" ? $parked : [new_net revision${bit}_vacant]}]
       connect_pin $current $vacant
       lappend report "revision bit $bit: [$net getName] from [[$current getInst] getName] to [[$target getInst] getName],\
         which keeps [$vacant getName] without loads"

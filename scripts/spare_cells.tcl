@@ -254,7 +254,10 @@ proc place_cells {cells left y} {
 # REVISION PARTNERS
 # Each version bit's tie cell gets a partner of the other value, so that a
 # metal change moves the bit's net from one to the other. The pairs join the
-# cluster nearest the register file's read path.
+# cluster nearest the register file's read path. A partner drives a net of its
+# own without loads, because sign-off's frozen check counts a cell only while
+# one of its pins is on a net, and would count an open partner as added when
+# a revision connects it.
 set revision_cells {}
 foreach inst [$block getInsts] {
   if {![regexp {g_revision\\?\[(\d)\\?\]} [$inst getName] -> bit]} {
@@ -266,6 +269,9 @@ foreach inst [$block getInsts] {
     default {fail_stage "revision cell [$inst getName] is a [[$inst getMaster] getName]"}
   }
   set partner_inst [odb::dbInst_create $block [$db findMaster $partner] spare_revision$bit]
+  set partner_net [odb::dbNet_create $block spare_revision${bit}_out]
+  $partner_net setSigType SIGNAL
+  [$partner_inst findITerm [expr {$partner eq "TIEHIx1_ASAP7_75t_R" ? "H" : "L"}]] connect $partner_net
   lappend revision_cells [list $inst [$inst getMaster]] [list $partner_inst [$partner_inst getMaster]]
 }
 if {[llength $revision_cells] != 16} {
