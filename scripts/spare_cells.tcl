@@ -29,13 +29,18 @@ set spare_kinds {
 # buffer rows, west of the CDF columns, gets a second set of points at the
 # centres of the lattice cells. The CDF channels and the coder strip each get
 # a column of their own at their centre line, and the gap between the two
-# halves of the CDF columns a point over each column.
+# halves of the CDF columns a point over each column. In the first and last
+# rows, west of the CDF columns, the macros flush with the core edge leave
+# logic only in the gaps between them, so those rows get a point on the centre
+# line of each gap instead of the 30 um columns.
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_width [expr {[$core dx] / double($dbu)}]
 set core_height [expr {[$core dy] / double($dbu)}]
 
 set macro_boxes {}
+set south_macros {}
+set north_macros {}
 set cdf_columns {}
 set cdf_south_top $core_y0
 set cdf_north_bottom [expr {$core_y0 + $core_height}]
@@ -52,6 +57,12 @@ foreach inst [$block getInsts] {
   set x1 [expr {[$box xMax] / double($dbu)}]
   set y1 [expr {[$box yMax] / double($dbu)}]
   lappend macro_boxes [list $x0 $y0 $x1 $y1]
+  if {$y0 == $core_y0} {
+    lappend south_macros [list $x0 $x1]
+  }
+  if {$y1 == $core_y0 + $core_height} {
+    lappend north_macros [list $x0 $x1]
+  }
   if {$master eq "fakeram_256x128"} {
     lappend cdf_columns [list $x0 $x1]
     if {$y0 == $core_y0} {
@@ -74,10 +85,29 @@ set cdf_west [lindex $cdf_columns 0 0]
 set pitch_x 30.0
 set pitch_y [expr {$core_height / 6}]
 set points {}
-for {set row 0} {$row < 6} {incr row} {
+for {set row 1} {$row < 5} {incr row} {
   set y [expr {$core_y0 + ($row + 0.5) * $pitch_y}]
   for {set x [expr {$core_x0 + $pitch_x / 2}]} {$x < $cdf_west} {set x [expr {$x + $pitch_x}]} {
     lappend points [list $x $y]
+  }
+}
+
+# Gaps along the south and north edges. A gap narrower than a cluster sends
+# its point to the nearest slot beyond the end of the shorter macro, so that
+# the logic in the gap (port buffers, in release-5) is not left to the
+# clusters of the next channels, 27 um away.
+foreach {macros row} [list $south_macros 0 $north_macros 5] {
+  set y [expr {$core_y0 + ($row + 0.5) * $pitch_y}]
+  set east $core_x0
+  foreach macro [lsort -real -index 0 $macros] {
+    lassign $macro x0 x1
+    if {$x0 - $east > 1.0} {
+      lappend points [list [expr {($east + $x0) / 2}] $y]
+    }
+    if {$x0 >= $cdf_west} {
+      break
+    }
+    set east [expr {max($east, $x1)}]
   }
 }
 for {set row 0} {$row < 5} {incr row} {
