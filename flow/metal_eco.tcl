@@ -222,9 +222,6 @@ foreach entry $lines {
       }
       set target [dict get $ties $value]
       set current [dict get $ties [expr {1 - $value}]]
-      if {[$current getNet] eq "NULL"} {
-        stop_at $number "neither tie of version bit $bit drives a net"
-      }
       set parked [$target getNet]
       if {$parked ne "NULL"} {
         if {$parked eq [$current getNet]} {
@@ -232,9 +229,11 @@ foreach entry $lines {
         }
         set loads [lmap iterm [$parked getITerms] {expr {$iterm eq $target ? [continue] : $iterm}}]
         if {[llength $loads] + [llength [$parked getBTerms]] > 0} {
-          stop_at $number "version bit $bit is already driven by the $value tie [[$target getInst] getName]\
-            ([$parked getName] has [expr {[llength $loads] + [llength [$parked getBTerms]]}] loads)"
+          stop_at $number "version bit $bit is already driven by the $value tie [[$target getInst] getName]"
         }
+      }
+      if {[$current getNet] eq "NULL"} {
+        stop_at $number "neither tie of version bit $bit drives a net"
       }
       lappend edits [list revision $number $bit $value $current $target]
     }
