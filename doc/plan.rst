@@ -786,16 +786,25 @@ those of the design's own flops.
 The clusters stand on a lattice. Six rows of points are 29.16 um apart, with
 columns every 30 um west of the CDF columns, and the logic band between the
 tile-buffer rows gets a second set of points at the centres of the lattice
-cells. Each CDF channel and the coder strip gets a column of points on its
-centre line, and the gap between the two halves of the CDF columns gets a
-point over each column. A point that falls on a macro moves to the nearest
-free two-row slot within 15 um, and is dropped if there is none. This gives
-61 clusters (two points over back-to-back tile buffers are dropped), that is
-854 spare cells, or about 2% of the standard cells. In release-5 every
-logic cell is then within 25 um of a cluster except 8 cells of the pin
-channel east of the bank 1 group 1 hyperprior macro, whose lattice point
-falls on the macro (27.3 um at worst; the reach by unit is in
-``runs/excerpts/release-5/spare_reach.txt``).
+cells. In the first and last rows, west of the CDF columns, the macros flush
+with the core edge leave logic only in the gaps between them, so these rows
+get one point on the centre line of each gap instead. Each CDF channel and
+the coder strip gets a column of points on its centre line, and the gap
+between the two halves of the CDF columns gets a point over each column. A
+point moves to the nearest free two-row slot within 15 um, and is dropped if
+there is none. A gap narrower than a cluster (the 5 um gaps between the bank 1
+group 1 hyperprior and anchor bank 0 macros and between anchor bank 1 and the
+first CDF column) thus sends its cluster just beyond the end of the anchor
+macro. This gives 62 clusters, that is 868 spare cells, or about 2% of the
+standard cells.
+
+Every logic cell should lie within 25 um of a cluster. Release-5 had 61
+clusters, because the rows then used the 30 um columns, and the gap east of
+the bank 1 group 1 hyperprior macro had no point of its own: its 8 port and
+hold buffers lay 26.5 to 27.3 um from a cluster
+(``runs/excerpts/release-5/spare_reach.txt``). The present lattice, applied to
+release-5's floorplan and measured against its final placement, puts every
+logic cell within 24.0 um (run spare-lattice-1).
 
 The clusters are created and fixed (``FIRM``) at the floorplan, before global
 placement. From the power grid stage on, every spare but the flops is kept
@@ -813,8 +822,13 @@ bits comes from its own tie cell in the RTL (``epq_revision_tie``), so that
 synthesis cannot fold the constant into the read path. The floorplan places a
 partner tie of the other value beside each of the eight, named
 ``spare_revisionN``, and fixes all sixteen next to one cluster near the
-register file. A metal revision moves a bit's net from its tie to the partner,
-and ``ID`` then reads the new revision. The kit's tie cells are named in the
+register file. Each partner drives a net of its own without loads
+(``spare_revisionN_out``), so that every tie of the pair is on a net in the
+base. A metal revision swaps the two ties' nets: the partner takes the bit's
+net, the RTL's tie takes the net without loads, and ``ID`` then reads the new
+revision. No cell is connected or left open, so sign-off's frozen check, which
+counts a cell only while one of its pins is on a net, sees no cell added or
+removed. The kit's tie cells are named in the
 RTL, as the clock gate is.
 
 Verification plan

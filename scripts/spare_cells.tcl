@@ -94,8 +94,8 @@ for {set row 1} {$row < 5} {incr row} {
 
 # Gaps along the south and north edges. A gap narrower than a cluster sends
 # its point to the nearest slot beyond the end of the shorter macro, so that
-# the logic in the gap (port buffers, in release-5) is not left to the
-# clusters of the next channels, 27 um away.
+# the port buffers in the gap are not left to the clusters of the channels on
+# either side, 27 um away.
 foreach {macros row} [list $south_macros 0 $north_macros 5] {
   set y [expr {$core_y0 + ($row + 0.5) * $pitch_y}]
   set east $core_x0

@@ -121,11 +121,16 @@ Open at 1.3:
   are release 1.2's. Keeping release 1.2's pin places needs the floorplan to
   read them back from a file, which this release does not do.
 - Eight logic cells of the pin channel east of the bank 1 group 1 hyperprior
-  macro lie 25.3 to 27.3 um from a spare cluster, beyond the 25 um aim.
+  macro lie 25.3 to 27.3 um from a spare cluster, beyond the 25 um aim. The
+  lattice now puts a point in every gap between the edge macros (62
+  clusters), which on release-5's placement brings every logic cell within
+  24.0 um (`runs/spare-lattice-1.rst`). No base has been built with it yet.
 - Sign-off's frozen check counts a cell only while one of its pins is on a
-  net, so the revision partners, which have no net in the base, count as
-  added when a revision connects them (two in trial-1). A base that gives
-  them output nets without loads would count none.
+  net, so the revision partners, which have no net in release-5, count as
+  added when a revision connects them (two in trial-1). The floorplan now
+  gives each partner a net without loads, and on a copy of release-5 with
+  such nets the trial counts none (`runs/trial-2.rst`). No base has been
+  built with them yet.
 - In `shift` mode, OpenSTA with the kit's Liberty does not time the
   registers behind the clock gates while `scan_en` is held at 1
   (`doc/integration.rst`, Constraints); sign-off times them.
