@@ -65,12 +65,36 @@ The variant gives release-5's own figures on the old lattice, so it counts as
 each). A cell placed anywhere in either gap lies within about 24.2 um of its
 cluster, because the row cut bounds the gap.
 
+Global placement
+----------------
+
+The clone went on with ``make gplace`` (pdn 137 s, 760 kept cells;
+global_place 940 s, restricted to four cores). ``scripts/check_floorplan.tcl``
+on ``4_gplace.odb`` passed 8 of 8 items, with 124 spare flops left out of
+the chains (``check_floorplan_gplace.txt``). ``scripts/spare_reach.py`` on
+the same database found every spare where the floorplan put it, and 5 cells
+beyond 25 um (26.2 um at worst, 95th percentile 13.7 um,
+``spare_reach_gplace.txt``). All five are timing buffers that global
+placement inserted and left over the CDF macros of lanes 1 and 2, before
+legalization:
+
+.. code-block:: text
+
+   place5813 196.31 161.44 25.6 over a macro
+   place5354 195.65 159.1 25.2 over a macro
+   place5358 198.75 158.85 25.7 over a macro
+   place5405 195.9 64.02 25.7 over a macro
+   place5432 201.43 62.08 26.2 over a macro
+
+None lies in the south edge gaps. These are not legal places, so the figure
+at this stage does not judge the aim.
+
 Not checked
 -----------
 
 - The reach was measured with release-5's placement of the logic. A build
   with the new lattice places the logic around 62 clusters, and only ``make
   spare-reach`` on its final database judges the aim.
-- The clone ran the flow through global placement only (see the run table).
-  Routing, timing and sign-off with the extra cluster, and its two spare
-  flops on the ``core_clk`` tree, were not run.
+- The clone ran the flow through global placement only. Legalized
+  placement, routing, timing and sign-off with the extra cluster, and its
+  two spare flops on the ``core_clk`` tree, were not run.
