@@ -804,7 +804,8 @@ the bank 1 group 1 hyperprior macro had no point of its own: its 8 port and
 hold buffers lay 26.5 to 27.3 um from a cluster
 (``runs/excerpts/release-5/spare_reach.txt``). The present lattice, applied to
 release-5's floorplan and measured against its final placement, puts every
-logic cell within 24.0 um (run spare-lattice-1).
+logic cell within 24.0 um, and so does a placement of its own (run
+spare-lattice-1).
 
 The clusters are created and fixed (``FIRM``) at the floorplan, before global
 placement. From the power grid stage on, every spare but the flops is kept

@@ -32,7 +32,7 @@ release-4      e74035a   sign-off        +1.0    0      +4.0  0         0      5
 drc-coverage   928fd2f   DRC, 10 seeds   \-      \-     \-    \-        0      \-    drc-coverage.rst
 release-5      aecc0a6   sign-off        +10.8   0      +4.1  0         0      5683  release-5.rst
 trial-1        ec85975   metal ECO       +11.4   0      +4.1  0         0      5683  trial-1.rst
-spare-lattice  3af127c   global place    \-      \-     \-    \-        \-     \-    spare-lattice-1.rst
+spare-lattice  cc7b25d   place           \-      \-     \-    \-        \-     \-    spare-lattice-1.rst
 trial-2        bbdb87a   metal ECO       \-      \-     \-    \-        \-     \-    trial-2.rst
 =============  ========  ==============  ======  =====  ====  ========  =====  ====  ===================
 
@@ -75,8 +75,8 @@ the revision ties, so its layout differs from release-4's; its area counts
 the 862 spare cells.
 trial-1 is the metal-only ECO of a trial change on release-5's database,
 judged by its own sign-off configuration; it is not released.
-spare-lattice is the floorplan and global placement of the present lattice
-on release-5's synthesized netlist, with the reach measured against
+spare-lattice is the floorplan and placement of the present lattice on
+release-5's synthesized netlist, with the reach also measured against
 release-5's placement of the logic. trial-2 is trial-1's change list on a
 copy of release-5's final database in which the revision partners have
 their own nets without loads; only its frozen and structure checks were

@@ -68,7 +68,7 @@ cluster, because the row cut bounds the gap.
 Global placement
 ----------------
 
-The clone went on with ``make gplace`` (pdn 137 s, 760 kept cells;
+The clone at 3af127c went on with ``make gplace`` (pdn 137 s, 760 kept cells;
 global_place 940 s, restricted to four cores). ``scripts/check_floorplan.tcl``
 on ``4_gplace.odb`` passed 8 of 8 items, with 124 spare flops left out of
 the chains (``check_floorplan_gplace.txt``). ``scripts/spare_reach.py`` on
@@ -89,12 +89,24 @@ legalization:
 None lies in the south edge gaps. These are not legal places, so the figure
 at this stage does not judge the aim.
 
+A second build in the same folder at cc7b25d (the script differs from
+3af127c only in a comment, and the floorplan placed the same 62 clusters)
+went on through ``make place``. On the legalized ``5_place.odb``,
+``scripts/spare_reach.py`` passes (``spare_reach_place.txt``):
+
+.. code-block:: text
+
+   clusters: 62 (62 with every kind free)
+   spares against build/flow/2_floorplan.odb: 0 moved, resized, turned or removed
+   PASS reach: worst 24.0 um, 95th percentile 13.8 um, aim 25 um
+
 Not checked
 -----------
 
 - The reach was measured with release-5's placement of the logic. A build
   with the new lattice places the logic around 62 clusters, and only ``make
   spare-reach`` on its final database judges the aim.
-- The clone ran the flow through global placement only. Legalized
-  placement, routing, timing and sign-off with the extra cluster, and its
-  two spare flops on the ``core_clk`` tree, were not run.
+- The clone ran the flow through placement and repair only. The clock
+  tree, routing, timing and sign-off with the extra cluster, and its two
+  spare flops on the ``core_clk`` tree, were not run, so the reach on a
+  final database is still to be read by ``make spare-reach``.

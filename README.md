@@ -124,7 +124,8 @@ Open at 1.3:
   macro lie 25.3 to 27.3 um from a spare cluster, beyond the 25 um aim. The
   lattice now puts a point in every gap between the edge macros (62
   clusters), which on release-5's placement brings every logic cell within
-  24.0 um (`runs/spare-lattice-1.rst`). No base has been built with it yet.
+  24.0 um, as on a placement of its own (`runs/spare-lattice-1.rst`). No
+  base has been routed with it yet.
 - Sign-off's frozen check counts a cell only while one of its pins is on a
   net, so the revision partners, which have no net in release-5, count as
   added when a revision connects them (two in trial-1). The floorplan now
