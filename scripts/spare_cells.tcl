@@ -29,13 +29,18 @@ set spare_kinds {
 # buffer rows, west of the CDF columns, gets a second set of points at the
 # centres of the lattice cells. The CDF channels and the coder strip each get
 # a column of their own at their centre line, and the gap between the two
-# halves of the CDF columns a point over each column.
+# halves of the CDF columns a point over each column. In the first and last
+# rows, west of the CDF columns, the macros flush with the core edge leave
+# logic only in the gaps between them, so those rows get a point on the centre
+# line of each gap instead of the 30 um columns.
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_width [expr {[$core dx] / double($dbu)}]
 set core_height [expr {[$core dy] / double($dbu)}]
 
 set macro_boxes {}
+set south_macros {}
+set north_macros {}
 set cdf_columns {}
 set cdf_south_top $core_y0
 set cdf_north_bottom [expr {$core_y0 + $core_height}]
@@ -52,6 +57,12 @@ foreach inst [$block getInsts] {
   set x1 [expr {[$box xMax] / double($dbu)}]
   set y1 [expr {[$box yMax] / double($dbu)}]
   lappend macro_boxes [list $x0 $y0 $x1 $y1]
+  if {$y0 == $core_y0} {
+    lappend south_macros [list $x0 $x1]
+  }
+  if {$y1 == $core_y0 + $core_height} {
+    lappend north_macros [list $x0 $x1]
+  }
   if {$master eq "fakeram_256x128"} {
     lappend cdf_columns [list $x0 $x1]
     if {$y0 == $core_y0} {
@@ -74,10 +85,29 @@ set cdf_west [lindex $cdf_columns 0 0]
 set pitch_x 30.0
 set pitch_y [expr {$core_height / 6}]
 set points {}
-for {set row 0} {$row < 6} {incr row} {
+for {set row 1} {$row < 5} {incr row} {
   set y [expr {$core_y0 + ($row + 0.5) * $pitch_y}]
   for {set x [expr {$core_x0 + $pitch_x / 2}]} {$x < $cdf_west} {set x [expr {$x + $pitch_x}]} {
     lappend points [list $x $y]
+  }
+}
+
+# Gaps along the south and north edges. A gap narrower than a cluster sends
+# its point to the nearest slot beyond the end of the shorter macro, so that
+# the port buffers in the gap are not left to the clusters of the channels on
+# either side, 27 um away.
+foreach {macros row} [list $south_macros 0 $north_macros 5] {
+  set y [expr {$core_y0 + ($row + 0.5) * $pitch_y}]
+  set east $core_x0
+  foreach macro [lsort -real -index 0 $macros] {
+    lassign $macro x0 x1
+    if {$x0 - $east > 1.0} {
+      lappend points [list [expr {($east + $x0) / 2}] $y]
+    }
+    if {$x0 >= $cdf_west} {
+      break
+    }
+    set east [expr {max($east, $x1)}]
   }
 }
 for {set row 0} {$row < 5} {incr row} {
@@ -254,7 +284,10 @@ proc place_cells {cells left y} {
 # REVISION PARTNERS
 # Each version bit's tie cell gets a partner of the other value, so that a
 # metal change moves the bit's net from one to the other. The pairs join the
-# cluster nearest the register file's read path.
+# cluster nearest the register file's read path. A partner drives a net of its
+# own without loads, because sign-off's frozen check counts a cell only while
+# one of its pins is on a net, and would count an open partner as added when
+# a revision connects it.
 set revision_cells {}
 foreach inst [$block getInsts] {
   if {![regexp {g_revision\\?\[(\d)\\?\]} [$inst getName] -> bit]} {
@@ -266,6 +299,9 @@ foreach inst [$block getInsts] {
     default {fail_stage "revision cell [$inst getName] is a [[$inst getMaster] getName]"}
   }
   set partner_inst [odb::dbInst_create $block [$db findMaster $partner] spare_revision$bit]
+  set partner_net [odb::dbNet_create $block spare_revision${bit}_out]
+  $partner_net setSigType SIGNAL
+  [$partner_inst findITerm [expr {$partner eq "TIEHIx1_ASAP7_75t_R" ? "H" : "L"}]] connect $partner_net
   lappend revision_cells [list $inst [$inst getMaster]] [list $partner_inst [$partner_inst getMaster]]
 }
 if {[llength $revision_cells] != 16} {
