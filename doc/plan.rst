@@ -701,6 +701,19 @@ The tree as built by ``flow/cts.tcl`` has these levels:
   SRAM gates (ICGx5) are hung to lead the register mean by 50 ps. A gate
   that stays over 12 ps early gets a delay buffer ahead of its clock pin.
 
+Each level of the trunk has its reason. The root buffer gives the port one
+load and a sharp edge at the pin, which the chip drives like any input. The
+centre buffer starts the four branches from one point of the middle line.
+A branch buffer's net is where its band's SRAM gates hang. The register
+buffer puts the registers one stage behind the SRAMs, which makes the SRAM
+lead, and the tap buffer delays the ungated registers by about what a stage
+gate delays its own, so that both meet one target. Delay buffers ahead of a
+tap, and pad buffers ahead of a gate, are added only where a group comes
+over 12 ps early. The first five levels drew 0.34 mW of release-5's 7.50 mW
+of clock power (``runs/excerpts/release-5/power_breakdown.txt``, by level),
+so release 1.4 keeps them and takes the power out of the leaf level (section
+Power).
+
 In release-2 the leaf step moved 65 drivers and copied 93, and the tree
 stage ended with a register target of 322.3 ps at SS and SRAM leads of 35.8
 to 55.6 ps on placement estimates (``runs/release-2.rst``). Once routed and
