@@ -34,6 +34,9 @@ report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_drv_b
 # pins: on the backend-2 database two swaps showed +2.4 ps here and -13.4 ps
 # at sign-off. Buffer removal is left out too, since its slew estimate
 # crashes on the routed database.
+# The tree stage keeps the same nets out of its own repair, and they stay
+# kept until the end of the repair here. The metal-only ECO must be able to
+# reconnect the spares' tie nets.
 puts "ECO: [keep_nets_of_kept_cells] nets of kept cells kept out of repair"
 
 set masters [dict create]
@@ -75,8 +78,15 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -skip
 # +4.1 ps of hold at SS here and -2.2 ps at sign-off, on a capture register
 # behind three pads.
 repair_timing -hold -hold_margin [expr {$balance_mode eq "0" ? 4 : 10}]
-foreach net [dict values $kept_nets] {
-  $net setDoNotTouch 0
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        $net setDoNotTouch 0
+      }
+    }
+  }
 }
 # The changed nets have no extracted wires, so the figures after repair leave
 # out their wire load. The routed result is measured at sign-off.
