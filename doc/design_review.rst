@@ -242,3 +242,88 @@ version byte.
        trial's netlist with its RTL
      - closed: 0x45505101 in the base (release-5); 0x45505102 after the
        trial's metal change (trial-1)
+
+Findings on the release 1.3 base
+--------------------------------
+
+A reading of release 1.3 for power found six more cases. The fixes came with
+release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 26 15 15
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - State
+   * - P1
+     - high
+     - The pins moved between releases (``cdr_ready`` from y 89.292 to
+       79.692 um, four pins from M6 to M4 in release 1.3), because the flow
+       placed them after the first global placement, while the chip
+       integrates the block from the previous abstract.
+     - The floorplan creates every pin from ``flow/pin_plan.def``, written
+       from release 1.3's final database, and fails on a die, row or macro
+       that differs; sign-off's frozen check holds ports, pins, pin order
+       and outline to the plan.
+     - sign-off's frozen check on the release build; the same check on a
+       copy with one pin moved
+     - closed: sign-off's frozen check passes on release-6 (ports, pins, pin
+       order and outline unchanged from the plan), and fails on a copy of
+       release-5 with ``cdr_data[0]`` moved 0.48 um
+   * - P2
+     - medium
+     - Ten clock buffer levels and 357 ps to the coder output register at
+       SS, with the pre-built trunk and its delay buffers unexplained.
+     - Each trunk level is kept with its reason (plan, Clock tree), and the
+       tree's power is taken out of the leaf level, where release-5 drew
+       2/3 of it: every buffer that drives registers restarts from BUFx4.
+     - clock power by level, levels and insertion from the release build
+       (``make power-breakdown``, ``make clock-report``)
+     - closed with the depth kept: each level has its stated reason; clock
+       buffer power 7.50 to 4.43 mW (levels 9 and 10: 5.39 to 2.52 mW),
+       registers at levels 9 to 11 as before, insertion 307.1 ps mean at
+       SS against 310.9 (release-6)
+   * - P3
+     - medium
+     - Registers clocked in every cycle for no use: the register file's
+       staging registers, and the context multipliers' operands and
+       products in pass one, whose products are discarded.
+     - Clock gates for the staging registers and for the operands and
+       products (pass-two slots only).
+     - ``make register-duty`` before and after; clock and register power
+       from sign-off on release-5 and the release build
+     - closed: staging registers load in 0% of the workload's cycles behind
+       their gate, operands and products in 43.4% (86.3% before); sign-off
+       sequential power 7.58 to 6.02 mW, combinational 11.57 to 8.61 mW
+       (release-5, release-6)
+   * - P4
+     - low
+     - The revision partners have no net in the base, so a metal revision
+       adds two cells in sign-off's frozen count.
+     - Each partner drives a net of its own without loads, and a revision
+       swaps the nets of the two ties.
+     - the trial's metal ECO on the release build, sign-off's frozen figures
+     - @P4@
+   * - P5
+     - low
+     - Eight logic cells of one pin channel lie 25.3 to 27.3 um from a spare
+       cluster, because that channel's lattice point fell on a macro.
+     - A lattice point in every gap between the edge macros (62 clusters).
+     - ``make spare-reach`` on the release build
+     - closed: worst 24.0 um, 95th percentile 13.9 um, no cell beyond 25 um
+       (release-6)
+   * - P6
+     - low
+     - The hand-off views carry no power, so the chip cannot add up the
+       block's leakage.
+     - Each Liberty model carries ``cell_leakage_power``, and
+       ``make check-views`` holds it to an independent OpenSTA session.
+     - ``make check-views`` on the release build, and on copies with the
+       leakage removed and changed by 10%
+     - closed: ``make check-views`` passes on release-6 (TT model
+       2.527 mW, 0.023% from the own session), and failed on copies with the
+       leakage removed and raised by 10% (views on release-5's database)

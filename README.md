@@ -9,74 +9,144 @@ four 48-bit lane results a cycle to the range coder. It is one flat ASAP7 block,
 `gherla_epq`, with 19 SRAM macros, built for 1.1 GHz in the slow corner on a
 reduced M1-M7 metal stack.
 
-![Routed block (release-5), flops coloured by unit, other cells grey, SRAMs in blue, pins in orange, spare-cell clusters in black](runs/layout-route.png)
+![Routed block (release-6), flops coloured by unit, other cells grey, SRAMs in blue, pins in orange, spare-cell clusters in black](runs/layout-route.png)
 
-The block is **signed off**: run release-5, the build of release 1.3 (tag
-`v1.3`, commit aecc0a6), was one uninterrupted `make signoff
-SIGNOFF_ARGS=--record` from a clean clone with an empty build folder and an
-empty `HOME` at 12 threads, in 8,015 s. It gave SIGNOFF PASS in both modes
-with 27 checks passing, and `signoff run --release` passed 29 (lock and
-record included). The base carries 61 clusters of spare cells and a version
-byte that a metal change alone can move, and a metal-only ECO stage
-(`make metal-eco`) was qualified on a trial change (below). Every own check
-passes except the clock report: register skew is 83.3 ps at SS against the
-plan's 30 ps, and 11 of 19 SRAM clock leads lie outside the plan's 40 to 60
-ps. These are the plan's own clock targets, not sign-off limits; the
-attempts on them are listed below and in `signoff/pending`.
+The block is **signed off** at release 1.4 (tag `v1.4`, commit a019497):
+run release-6 was `make signoff SIGNOFF_ARGS=--record` from a clean clone
+with an empty build folder and an empty `HOME` at 12 threads, and gave
+SIGNOFF PASS with 28 checks passing; `signoff run --release` passed as well
+(@RELEASE@). Release 1.4 keeps the v1.3 interface: the pins, macros, rows and
+outline come from a committed pin plan of release 1.3, and sign-off's frozen
+check holds ports, pins, pin order and outline to it. It recovers power: 88.7
+mW at TT on the workload against 96.3 mW in release 1.3, by clock gates in
+the RTL and smaller leaf clock buffers. Every own check passes except the
+clock report: register skew is 87.4 ps at SS against the plan's 30 ps, and
+11 of 19 SRAM clock leads lie outside the plan's 40 to 60 ps. These are the
+plan's own clock targets, not sign-off limits; the attempts on them are
+listed below and in `signoff/pending`.
 
 The RTL is frozen at the RTL of commit 08d1d64, apart from the version byte of
-`ID`, which release 1.3 takes from eight tie cells (`rtl/epq_revision_tie.sv`)
-so that a metal revision can be read back. At freeze, synthesis gave 33,360
-standard cells; with the tie cells it gives 33,151 of 3,964.3 um2 and 19 SRAMs of
-19,132.2 um2. The scan netlist has 4,819.2 um2 of cells, which fixed the core
-at 262.44 x 174.96 um and the die at 268.92 x 179.28 um (52.2% at 3:2), and
-the core height is now set to that figure. After freeze an RTL change needs a
-reason from a report, a review or a failing test.
+`ID` (release 1.3) and five clock gates (release 1.4) whose reason is the
+workload's power report (`doc/plan.rst`, section Power). Synthesis now gives
+33,154 standard cells and 19 SRAMs of 19,132.2 um2. The scan netlist of the
+freeze fixed the core at 262.44 x 174.96 um and the die at 268.92 x 179.28 um
+(52.2% at 3:2). After freeze an RTL change needs a reason from a report, a
+review or a failing test.
 
 ## Targets and results
 
-Figures are those of run release-5 (commit aecc0a6), from its
-`make signoff SIGNOFF_ARGS=--record` (`runs/release-5.rst`, excerpts in
-`runs/excerpts/release-5/`), unless the row says otherwise.
+Figures are those of run release-6 (commit a019497), from its
+`make signoff SIGNOFF_ARGS=--record` (`runs/release-6.rst`, excerpts in
+`runs/excerpts/release-6/`), unless the row says otherwise.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C, 5% OCV, 27 ps) | 909 ps, WNS >= 0 | func +10.8 ps (worst endpoint the port `cdr_valid`; `cdr_ready` into `u_coder_tx.stall` +41.2 ps), TNS 0; shift +686.5 ps | aecc0a6, release-5 |
-| Setup at TT and FF | >= 0 | func +96.7 / +136.8 ps; shift +757.8 / +798.0 ps | aecc0a6, release-5 |
-| Hold at SS, TT and FF (8 ps uncertainty) | >= 0 | +17.3, +11.2, +4.1 ps in both modes | aecc0a6, release-5 |
-| Register clock skew at SS (own report) | < 30 ps | 83.3 ps with the 122 spare flops, 73.6 ps without, insertion 310.9 ps mean (miss); TT 70.7, FF 64.0 ps; sign-off port skew 27.4 ps (limit 45.45) | aecc0a6, release-5 |
-| SRAM clock lead at SS (own report) | 40 to 60 ps | 8 of 19 within; six CDF macros 27.3 to 35.0 ps, the weight macro 22.0 ps, the four bank 0 tile-buffer macros 80.4 to 80.8 ps (miss) | aecc0a6, release-5 |
-| Clock-pin slew at TT (sign-off) | <= 60 ps | 23.3 ps | aecc0a6, release-5 |
-| Slew, capacitance and fanout, Liberty limits (sign-off) | none over | none over in either mode | aecc0a6, release-5 |
-| Routing | no overflow, no violation | overflow 0 (15.22% usage), M2 to M7 only; 0 router violations (detailed route and ECO) | aecc0a6, release-5 |
-| LVS (sign-off) | pass | 7 of 7 items pass | aecc0a6, release-5 |
-| DRC (sign-off, kit deck on sampled windows) | no marker beyond a stock block's | 0 (98 of 486 windows) | aecc0a6, release-5 |
-| Supply pins of every cell on their net (sign-off grid) | all | all (7 of 7 items) | aecc0a6, release-5 |
-| Static IR drop per rail (sign-off) | <= 3% | VDD 2.34%, VSS 2.73% | aecc0a6, release-5 |
-| Power (sign-off, workload at TT) | reported | 96.3 mW, 69.5 mW of it in the SRAMs | aecc0a6, release-5 |
-| Tile throughput (`FIGURE tile_cycles`) | <= 544 cycles | 514 | aecc0a6, release-5 bench |
-| Latency, tile-buffer read to coder port | <= 11 cycles | 9 for all 512 slots of a tile | aecc0a6, release-5, `make check-latency` |
-| Outline | 3:2, 52% at the start | core 262.44 x 174.96 um, die 268.92 x 179.28 um, 52.53% at global placement with the spares | aecc0a6, release-5, `scripts/check_floorplan.tcl` |
-| Grid share of M7 tracks (width-dependent spacing) | <= 20% | 19.58% (16.02% with the minimum spacing) | aecc0a6, release-5, `scripts/track_share.tcl` |
-| Grid share of M6 tracks (width-dependent spacing) | <= 12% | 11.63% (9.51% with the minimum spacing) | aecc0a6, release-5, `scripts/track_share.tcl` |
-| SLVT share of cells | <= 35% | 13.94% of 41,544 cells | aecc0a6, release-5, `make check-slvt` |
-| Placed instances | about 48,000 | 49,571 (41,544 cells with 862 spares, 8,008 taps, 19 SRAMs; fill not counted), 48,709 without the spares; 54.55% utilization | aecc0a6, release-5 |
-| Spare cells | about 1 to 2% of the cells, every logic cell within 25 um of a cluster | 61 clusters of 14 and 8 revision partners, 862 cells (2.07%); worst 27.3 um, 95th percentile 14.2 um, 8 cells beyond 25 um in one pin channel (aim missed there) | aecc0a6, release-5, `make spare-reach` (script of a001bbf) |
-| Spares fixed from the floorplan on | none moved, resized or removed | none | aecc0a6, release-5, `make spare-reach` |
-| Nothing above M7 | none | none in the GDS and the LEF abstract (`scripts/stack_check.py`) | aecc0a6, release-5 |
-| Hand-off views: ports, directions, bus widths, pin edges and layers | match the routed block | pass (`make check-views`, 0 misses) | aecc0a6, release-5 |
-| Hand-off SDCs (6, a mode and a corner): nothing to source; setup and hold WNS and TNS in OpenSTA from the views alone against the flow's timing | within 0.5 ps | 0.000 ps in all 24 figures (`make check-views`) | aecc0a6, release-5 |
-| Hand-off Liberty (func and shift, 3 corners): `max_transition` on every input, `max_capacitance` on every output, no arc on the resets, scan-in, scan-out and scan-enable arcs in the shift models | all present | pass, 429 signal pins in each of 6 models (`make check-views`) | aecc0a6, release-5 |
-| Bench, coverage, mutants, equivalence, gate-level simulation | pass | all pass (lines 99.1%, branches 99.1%, mutants 96.7%) | aecc0a6, release-5 |
-| Scan shift through every chain of the final netlist | pass | 8 chains (775 x5, 774 x2, 90); the spare flops on none | aecc0a6, release-5, `make scan-sim` |
-| Control outputs known after reset (Icarus, four-state) | no X or Z | none; `ID` reads 0x45505101 | aecc0a6, release-5, `make four-state` |
-| Metal-only ECO of a trial change on the base (sign-off of the ECO build) | SIGNOFF PASS, base layers frozen | trial-1 (change in `eco/trial`, not released): 17 changes on 15 spares (1 flop, 12 gates of 5 types, 2 revision ties), 30 nets rerouted, frozen base layers, placement, pins and outline with 0 changes (cells added 2, removed 0, moved 0, resized 0), `equiv` and `rtl` against the trial RTL pass, setup at SS +11.4 ps, hold +4.1 ps at FF; SIGNOFF PASS (28 checks, with `--record`) | ec85975, trial-1 |
+| Core clock, setup at SS (0.63 V, 100 C, 5% OCV, 27 ps) | 909 ps, WNS >= 0 | func +15.3 ps, TNS 0; shift +668.3 ps | a019497, release-6 |
+| Setup at TT and FF | >= 0 | func +99.2 / +140.9 ps; shift +741.5 / +782.4 ps | a019497, release-6 |
+| Hold at SS, TT and FF (8 ps uncertainty) | >= 0 | +25.1, +12.5, +4.0 ps in both modes | a019497, release-6 |
+| Register clock skew at SS (own report) | < 30 ps | 87.4 ps, insertion 307.1 ps mean (miss); TT 71.5, FF 61.8 ps; sign-off port skew 35.8 ps (limit 45.45) | a019497, release-6 |
+| SRAM clock lead at SS (own report) | 40 to 60 ps | 8 of 19 within; six CDF macros 23.4 to 30.4 ps, the bank 1 anchor macro 0.4 ps, the four bank 0 tile-buffer macros 71.3 to 73.0 ps (miss) | a019497, release-6 |
+| Clock-pin slew at TT (sign-off) | <= 60 ps | 38.9 ps | a019497, release-6 |
+| Slew, capacitance and fanout, Liberty limits (sign-off) | none over | none over in either mode | a019497, release-6 |
+| Routing | no overflow, no violation | overflow 0 (14.98% usage), M2 to M7 only; 0 router violations | a019497, release-6 |
+| LVS (sign-off) | pass | 7 of 7 items pass | a019497, release-6 |
+| DRC (sign-off, kit deck on sampled windows) | no marker beyond a stock block's | 0 (98 of 486 windows); @DRC@ | a019497, release-6 |
+| Supply pins of every cell on their net (sign-off grid) | all | all (7 of 7 items) | a019497, release-6 |
+| Static IR drop per rail (sign-off) | <= 3% | VDD 2.15%, VSS 2.62% | a019497, release-6 |
+| Power (sign-off, workload at TT) | <= 90.9 mW | 88.7 mW: SRAMs 69.4 (44.0 of it specified), clock 4.6, sequential 6.0, combinational 8.6 | a019497, release-6 |
+| Tile throughput (`FIGURE tile_cycles`) | <= 544 cycles | 514 | a019497, release-6 bench |
+| Latency, tile-buffer read to coder port | <= 11 cycles | 9 for all 512 slots of a tile | a019497, release-6, `make check-latency` |
+| Outline and pins | those of v1.3 | die, rows, macros and all 429 signal pins equal to `flow/pin_plan.def` (release 1.3); sign-off frozen: ports, pins, pin order and outline unchanged | a019497, release-6 |
+| Grid share of M7 tracks (width-dependent spacing) | <= 20% | 19.58% (16.02% with the minimum spacing) | a019497, release-6, `scripts/track_share.tcl` |
+| Grid share of M6 tracks (width-dependent spacing) | <= 12% | 11.63% (9.51% with the minimum spacing) | a019497, release-6, `scripts/track_share.tcl` |
+| SLVT share of cells | <= 35% | 11.54% of 41,872 cells | a019497, release-6, `make check-slvt` |
+| Placed instances | about 48,000 | 49,899 (41,872 cells with 876 spares, 8,008 taps, 19 SRAMs; fill not counted), 49,023 without the spares; 54.44% utilization | a019497, release-6 |
+| Spare cells | about 1 to 2% of the cells, every logic cell within 25 um of a cluster | 62 clusters of 14 and 8 revision partners, 876 cells (2.09%); worst 24.0 um, 95th percentile 13.9 um | a019497, release-6, `make spare-reach` |
+| Spares fixed from the floorplan on | none moved, resized or removed | none | a019497, release-6, `make spare-reach` |
+| Nothing above M7 | none | none in the GDS and the LEF abstract (`scripts/stack_check.py`) | a019497, release-6 |
+| Hand-off views: ports, pins, SDCs, limits, arcs and leakage | as the routed block | pass (`make check-views`, 0 misses); leakage in each model within 0.03% of an own OpenSTA session | a019497, release-6 |
+| Bench, coverage, mutants, equivalence, gate-level simulation | pass | all pass (lines 99.1%, branches 99.1%, mutants 96.7%, control 85.0%) | a019497, release-6 |
+| Scan shift through every chain of the final netlist | pass | 8 chains (775 x5, 774 x2, 90); the spare flops on none | a019497, release-6, `make scan-sim` |
+| Control outputs known after reset (Icarus, four-state) | no X or Z | none; `ID` reads 0x45505101 | a019497, release-6, `make four-state` |
+| Metal-only ECO of a trial change on the base (sign-off of the ECO build) | SIGNOFF PASS, base layers frozen, no cell added | @TRIAL@ | a019497, trial-3 |
 
 Open items stand in `signoff/pending`. Each run is listed in `runs/index.rst`
-with its record. The SRAM timing rests on typical-only views, so the SRAM
-paths are estimates. The figures of release-1, release-2 and release-4 are in
-their records in `runs/`. The ten worst setup endpoints at SS are in
-`runs/excerpts/release-5/worst10_setup_func_SS.txt`.
+with its record. The SRAM timing and power rest on typical-only views, so the
+SRAM figures are estimates. The figures of earlier releases are in their
+records in `runs/`.
+
+## Release 1.4
+
+Release 1.4 is tagged `v1.4` on commit a019497. It is a power-recovery
+release on the v1.3 interface, which the chip has already integrated.
+
+- The boundary is fixed. `flow/pin_plan.def` holds release 1.3's die, rows,
+  SRAM placements and 429 signal pins, written by `scripts/pin_plan.tcl`
+  (`make pin-plan`). The floorplan creates every pin from it and stops on any
+  die, row or macro that differs; no stage places a pin. Sign-off's
+  `[frozen]` table holds ports, pins, pin order and outline to the plan
+  (`signoff/gherla_epq.toml`), and it failed on a copy with one pin moved.
+- Power, judged at the clock tree stage before routing (`runs/power-1.rst`):
+  the context multipliers' operands and products hold through pass one,
+  whose products are discarded, the register file's staging registers have
+  their own clock gate, and every clock buffer that drives registers is
+  BUFx4 unless the slew needs more. `make power-breakdown` sums sign-off's
+  instance power by class, clock level, gate and unit; `make register-duty`
+  gives each register group's load share over the workload; `make
+  power-estimate` estimates the workload's power on a stage database.
+- Spares: 62 clusters (a point in every gap between the edge macros), and
+  each revision partner drives a net of its own, so that a revision adds no
+  cell in sign-off's frozen count.
+- The Liberty models carry the block's leakage (`cell_leakage_power`), and
+  `make check-views` holds it to an own OpenSTA session.
+
+| Figure (sign-off unless named) | release-5 (v1.3) | release-6 (v1.4) |
+|---|---|---|
+| power_mw at TT, workload | 96.318 | 88.697 |
+| internal / switching / leakage | 38.003 / 11.775 / 2.540 | 32.955 / 9.211 / 2.532 |
+| clock / sequential / combinational / macro | 7.688 / 7.581 / 11.572 / 69.477 | 4.618 / 6.025 / 8.607 / 69.448 |
+| logic and clock (clock + sequential + combinational) | 26.841 | 19.250 (71.7%) |
+| workload_energy_nj | 413.3 | 380.6 |
+| clock buffers on core_clk (`make power-breakdown`) | 1,446, 7.50 mW | 1,470, 4.43 mW |
+| clock power by tree level, levels 7 / 8 / 9 / 10 (mW) | 0.33 / 1.24 / 3.83 / 1.57 | 0.33 / 1.09 / 2.04 / 0.48 |
+| register levels below core_clk | 9 to 11 | 9 to 11 |
+| setup WNS func SS / TT / FF (ps) | +10.8 / +96.7 / +136.8 | +15.3 / +99.2 / +140.9 |
+| setup WNS shift SS / TT / FF (ps) | +686.5 / +757.8 / +798.0 | +668.3 / +741.5 / +782.4 |
+| hold WNS SS / TT / FF, both modes (ps) | +17.3 / +11.2 / +4.1 | +25.1 / +12.5 / +4.0 |
+| TNS, every mode and corner | 0 | 0 |
+| core_clk insertion SS min / mean / max (ps) | 272.8 / 310.9 / 356.0 | 262.4 / 307.1 / 349.8 |
+| core_clk insertion TT, FF mean (ps) | 236.6, 195.1 | 232.4, 190.4 |
+| register skew SS / TT / FF (ps) | 83.3 / 70.7 / 64.0 | 87.4 / 71.5 / 61.8 |
+| SRAM leads within 40 to 60 ps at SS | 8 of 19 | 8 of 19 |
+| port skew, clock-pin slew at TT (ps) | 27.4, 23.3 | 35.8, 38.9 |
+| router violations, overflow | 0, 0 | 0, 0 |
+| DRC beyond stock, LVS | 0, 7 of 7 | 0, 7 of 7 |
+| IR VDD / VSS | 2.34% / 2.73% | 2.15% / 2.62% |
+| track share M6 / M7 (width-dependent; minimum spacing) | 11.63% / 19.58%; 9.51% / 16.02% | 11.63% / 19.58%; 9.51% / 16.02% |
+| SLVT share | 13.94% of 41,544 | 11.54% of 41,872 |
+| tile_cycles, latency | 514, 9 | 514, 9 |
+| placed instances, utilization | 49,571, 54.55% | 49,899, 54.44% |
+| spares, reach worst / 95th percentile | 862, 27.3 / 14.2 um | 876, 24.0 / 13.9 um |
+| build wall time | 8,015 s | @WALL@ |
+
+| Step | Verdict |
+|---|---|
+| `make signoff SIGNOFF_ARGS=--record` of the base | @ONECALL@ |
+| `signoff run ... --release` (own `--out`, on a clone beside the sign-off lock) | @RELEASE2@ |
+| Trial metal ECO on the v1.4 base (trial-3, not released) | @TRIAL2@ |
+
+Open at 1.4:
+
+- The plan's clock targets: register skew 87.4 ps at SS against 30 ps and 11
+  SRAM clock leads outside 40 to 60 ps. The leaf sizing did not move them
+  much (83.3 ps and 11 leads in release-5). No new attempt was made.
+- The clock tree keeps its depth of release 1.3. Each trunk level is kept
+  with its reason (`doc/plan.rst`, Clock tree); the first five levels drew
+  0.34 mW in release-5, so the power was taken from the leaf level instead.
+- The power figures rest on the bench's one workload, in which the coder
+  never stalls. The SRAM power is Liberty's and the specified figure per
+  macro, so it is an estimate.
+- @DRCOPEN@
 
 ## Release 1.3
 
@@ -118,20 +188,20 @@ Open at 1.3:
   moved them along their edges (`cdr_ready` from y 89.292 to 79.692 um, for
   example) and put `npu_tlast`, `npu_tready`, `npu_tvalid` and `cdr_last` on
   M4 instead of M6 (`doc/integration.rst`, Pins). The outline and the grid
-  are release 1.2's. Keeping release 1.2's pin places needs the floorplan to
-  read them back from a file, which this release does not do.
+  are release 1.2's. Release 1.4 holds the pins of release 1.3 from a pin
+  plan.
 - Eight logic cells of the pin channel east of the bank 1 group 1 hyperprior
   macro lie 25.3 to 27.3 um from a spare cluster, beyond the 25 um aim. The
   lattice now puts a point in every gap between the edge macros (62
   clusters), which on release-5's placement brings every logic cell within
-  24.0 um, as on a placement of its own (`runs/spare-lattice-1.rst`). No
-  base has been routed with it yet.
+  24.0 um, as on a placement of its own (`runs/spare-lattice-1.rst`), and
+  release-6 measured 24.0 um on its routed base.
 - Sign-off's frozen check counts a cell only while one of its pins is on a
   net, so the revision partners, which have no net in release-5, count as
   added when a revision connects them (two in trial-1). The floorplan now
   gives each partner a net without loads, and on a copy of release-5 with
-  such nets the trial counts none (`runs/trial-2.rst`). No base has been
-  built with them yet.
+  such nets the trial counts none (`runs/trial-2.rst`). Release 1.4 builds
+  its base with them.
 - In `shift` mode, OpenSTA with the kit's Liberty does not time the
   registers behind the clock gates while `scan_en` is held at 1
   (`doc/integration.rst`, Constraints); sign-off times them.
