@@ -9,19 +9,29 @@ edge. It is hardened flat in ASAP7 on the chip's M1-M7 stack, with 19 SRAM
 macros inside.
 
 Every measured figure below names its run in the last column of its table or
-in the sentence that gives it. The figures come from run release-5, the build
-of release 1.3: one ``make signoff SIGNOFF_ARGS=--record`` of commit aecc0a6,
-which gave SIGNOFF PASS in both modes with 27 checks passing. Make exited
-with status 2 on its clock report (``MISS clock-report``), whose misses are
-the plan's clock targets listed at the end. Release 1.3 places spare-cell
-clusters in the base, so its placement is not that of release-2 and
-release-4, and every figure measured on the layout was read again. The
-hand-off views are those of release-5, and the items that still reach the
-chip are listed at the end. The pin map, the abstract's figures, the model
-figures and the arrivals at the reference pins were read for these notes
-from the routed database, the views and the sign-off outputs of release-5,
-without a flow run of their own. The IR drop and the feed currents come from
-the static IR check of release-5's sign-off.
+in the sentence that gives it. The figures come from run release-6, the build
+of release 1.4: ``make signoff SIGNOFF_ARGS=--record`` on a clone of commit
+a019497, which gave SIGNOFF PASS in both modes with 28 checks passing. Make
+exited with status 2 on its clock report (``MISS clock-report``), whose misses
+are the plan's clock targets listed at the end. The build ran in two parts in
+the same clone. The first ``make signoff`` stopped at the ECO stage, because
+``eco.tcl`` could not read its list of kept nets. After a019497 fixed
+``eco.tcl``, the second ``make signoff`` found only the inputs of the ECO and
+finish stages changed and started again from the routed database, so
+synthesis to routing come from the first part.
+
+Release 1.4 keeps the outline, grid and pins of release 1.3. It adds one
+spare-cell cluster (62 in all), puts the register file's staging registers
+and the context multipliers' operands and products behind clock gates, and
+starts every clock buffer that drives registers from BUFx4, upsizing only
+those over the slew limit. Its placement is therefore
+not that of release-5, and every figure measured on the layout was read
+again. The hand-off views are those of release-6, and the items that still
+reach the chip are listed at the end. The pin comparison, the abstract's
+figures, the model figures, the feed currents and the power by unit were read
+for these notes from the routed database, the views, the power breakdown and
+the sign-off outputs of release-6, without a flow run of their own. The IR
+drop comes from the static IR check of release-6's sign-off.
 
 Hand-off views
 --------------
@@ -60,14 +70,14 @@ derates by 10%. Figures that rest on it are estimates.
 
 Every M6 and M7 strap of the grid is 0.544 um wide. The abstract gives ``VDD``
 supply pins on 10 M6 and 36 M7 straps and ``VSS`` on 19 M6 and 37 M7 straps,
-and the models give ``VDD`` and ``VSS`` as pg_pins (release-5).
+and the models give ``VDD`` and ``VSS`` as pg_pins (release-6). The
+abstract's pin section is the same as release-5's, line for line.
 ``make check-views``, part of ``make signoff``, holds the abstract, the
 models and the SDCs to the routed block and to the rules of the sections
 Constraints and Timing model below, and compares each SDC's timing in a timer
-of its own. It passed in release-5 with no miss. It also holds the
-leakage of each model to the leakage that a separate OpenSTA session finds
-on the hand-off netlist (section Leakage in the model), and passed with that
-rule in views on release-5's database.
+of its own. It also holds the leakage of each model to the leakage that a
+separate OpenSTA session finds on the hand-off netlist (section Leakage in
+the model). It passed in release-6 with no miss.
 
 Grid track share
 ~~~~~~~~~~~~~~~~
@@ -78,72 +88,86 @@ taken along the stretch where a minimum-width wire on it would overlap a grid
 shape, or come closer to it than the spacing that the layer's rules ask next
 to a shape of that width. That width-dependent figure is the one held to the
 limit. The figure with the plain minimum spacing is printed beside it.
+Release 1.4 did not change the grid, and release-6 gives the same figures as
+release-5.
 
 =====  =====  ===============  ===============  =========
 Layer  Limit  Width-dependent  Minimum spacing  Run
 =====  =====  ===============  ===============  =========
-M6     12%    11.63%           9.51%            release-5
-M7     20%    19.58%           16.02%           release-5
+M6     12%    11.63%           9.51%            release-6
+M7     20%    19.58%           16.02%           release-6
 =====  =====  ===============  ===============  =========
 
 Outline and stack
 -----------------
 
-In release-5 the outline is 268.92 x 179.28 um, and the core is 262.44 x
-174.96 um with its lower-left corner at (3.24, 2.16) um. Every coordinate in
-these notes is in um from the lower-left corner of the outline, with the block
-placed in R0.
+The outline is 268.92 x 179.28 um, and the core is 262.44 x 174.96 um with
+its lower-left corner at (3.24, 2.16) um. Both are frozen, and the die area
+and the rows of release-6's routed block are those of release-5. Every
+coordinate in these notes is in um from the lower-left corner of the outline,
+with the block placed in R0.
 
 Nothing of the block lies above M7 in the GDS or the abstract (stack check of
-release-5). The block is built on the installed kit's technology with M8, M9
+release-6). The block is built on the installed kit's technology with M8, M9
 and their vias removed by a build-time script, which changes nothing else, so
 the kit's decks apply as shipped.
 
 Signals route on M2 to M7, and the block's grid shares M6 and M7 with them.
 The abstract obstructs M1 to M7 over the outline, so chip routes must go
-around the block. In release-5 the obstructions end at y = 178.595 um, 0.685
+around the block. In release-6 the obstructions end at y = 178.781 um, 0.499
 um short of the north edge, and the chip should keep that strip clear too.
+The strip is 0.186 um narrower than in release-5's abstract. The two
+abstracts differ in nothing else.
 
 Pins
 ----
 
 Pins stand on three edges, and the north edge has none. They abut the
-outline. In release-5 the pins on M4 are 0.084 um deep and 0.024 um wide,
+outline. The pins on M4 are 0.084 um deep and 0.024 um wide,
 those on M6 0.069 um deep and 0.032 um wide, and those on M5 0.024 um wide
 and 0.084 um deep. The two clock pins on M5 are 0.2 um deep.
 
-The placer put each pin next to the logic that serves it, so the bits of a
-bus are not in order along the edge. The tables give the span of the pin
-centres of each bus, and the LEF gives the place of every bit. The counts and
-places were read from the routed database.
+The floorplan creates every signal pin, fixed, from the pin plan
+(``flow/pin_plan.def``), which holds the pins of release 1.3's routed block
+(run release-5). Placement and routing do not move them. Release 1.3's
+placer chose those places next to the logic that serves each pin, so the
+bits of a bus are not in order along the edge. The tables give the span of
+the pin centres of each bus, and the LEF gives the place of every bit.
+
+The tables were first read from release-5's routed database. In release-6's
+routed block every one of the 431 pins (429 signal pins and the two supply
+pins) has the same layer, rectangle and place as in release-5's, so the
+tables hold for both. The floorplan check of release-6, on its global
+placement, also found none of the 429 planned pins differing from the pin
+plan.
 
 West edge (x = 0), 131 pins, places along y:
 
 ==================  ===  =====  ====  ======  ======  =========
 Port                Dir  Layer  Pins  From    To      Run
 ==================  ===  =====  ====  ======  ======  =========
-``npu_tdata``       in   M4     122   46.188  60.588  release-5
-``npu_tdata``       in   M6     6     53.008  56.208  release-5
-``npu_tlast``       in   M4     1     82.092          release-5
-``npu_tvalid``      in   M4     1     82.476          release-5
-``npu_tready``      out  M4     1     82.668          release-5
+``npu_tdata``       in   M4     122   46.188  60.588  release-6
+``npu_tdata``       in   M6     6     53.008  56.208  release-6
+``npu_tlast``       in   M4     1     82.092          release-6
+``npu_tvalid``      in   M4     1     82.476          release-6
+``npu_tready``      out  M4     1     82.668          release-6
 ==================  ===  =====  ====  ======  ======  =========
 
-In release-5 the M6 bits of ``npu_tdata`` are [99:95] and 9.
+The M6 bits of ``npu_tdata`` are [99:95] and 9.
 
 East edge (x = 268.92), 195 pins, places along y:
 
 ==================  ===  =====  ====  ======  =======  =========
 Port                Dir  Layer  Pins  From    To       Run
 ==================  ===  =====  ====  ======  =======  =========
-``cdr_data``        out  M4     121   46.476  107.340  release-5
-``cdr_data``        out  M6     71    58.000  99.216   release-5
-``cdr_valid``       out  M4     1     79.596           release-5
-``cdr_ready``       in   M4     1     79.692           release-5
-``cdr_last``        out  M4     1     79.884           release-5
+``cdr_data``        out  M4     121   46.476  107.340  release-6
+``cdr_data``        out  M6     71    58.000  99.216   release-6
+``cdr_valid``       out  M4     1     79.596           release-6
+``cdr_ready``       in   M4     1     79.692           release-6
+``cdr_last``        out  M4     1     79.884           release-6
 ==================  ===  =====  ====  ======  =======  =========
 
-In release-5 the M6 bits of ``cdr_data`` are [178:176], [166:165],
+The M6 bits of ``cdr_data`` are [178:176], [166:165],
 [162:161], [159:147], 144, [131:128], [110:101], [95:80], 78, [47:39], 31,
 24, [19:18], [10:6] and 4.
 
@@ -152,27 +176,27 @@ South edge (y = 0), 103 pins, all on M5, places along x:
 =====================  ===  ====  ========  =======  =========
 Port                   Dir  Pins  From      To       Run
 =====================  ===  ====  ========  =======  =========
-``apb_paddr[1:0]``     in   2     2.028     2.124    release-5
-``scan_en``            in   1     22.092             release-5
-``scan_in[7:0]``       in   8     see Scan           release-5
-``scan_out[7:0]``      out  8     see Scan           release-5
-``apb_paddr[11:2]``    in   10    125.100   130.668  release-5
-``apb_pwdata[31:0]``   in   32    125.196   172.812  release-5
-``apb_pwrite``         in   1     125.484            release-5
-``irq``                out  1     131.148            release-5
-``apb_rst_n``          in   1     131.724            release-5
-``core_rst_n``         in   1     133.068            release-5
-``apb_psel``           in   1     134.028            release-5
-``apb_pready``         out  1     134.124            release-5
-``apb_prdata[31:0]``   out  32    134.220   141.324  release-5
-``core_clk``           in   1     134.460            release-5
-``apb_penable``        in   1     135.756            release-5
-``apb_clk``            in   1     136.380            release-5
-``apb_pslverr``        out  1     136.524            release-5
+``apb_paddr[1:0]``     in   2     2.028     2.124    release-6
+``scan_en``            in   1     22.092             release-6
+``scan_in[7:0]``       in   8     see Scan           release-6
+``scan_out[7:0]``      out  8     see Scan           release-6
+``apb_paddr[11:2]``    in   10    125.100   130.668  release-6
+``apb_pwdata[31:0]``   in   32    125.196   172.812  release-6
+``apb_pwrite``         in   1     125.484            release-6
+``irq``                out  1     131.148            release-6
+``apb_rst_n``          in   1     131.724            release-6
+``core_rst_n``         in   1     133.068            release-6
+``apb_psel``           in   1     134.028            release-6
+``apb_pready``         out  1     134.124            release-6
+``apb_prdata[31:0]``   out  32    134.220   141.324  release-6
+``core_clk``           in   1     134.460            release-6
+``apb_penable``        in   1     135.756            release-6
+``apb_clk``            in   1     136.380            release-6
+``apb_pslverr``        out  1     136.524            release-6
 =====================  ===  ====  ========  =======  =========
 
-``apb_paddr[1:0]`` is not read by the block, and its two pins were placed
-near the south-west corner.
+``apb_paddr[1:0]`` is not read by the block, and its two pins stand near
+the south-west corner.
 
 Clocks
 ------
@@ -198,17 +222,20 @@ All values in ps:
 ========  ======  =========  =====  =====  =====  =====  =========  =========
 Clock     Corner  Registers  Min    Mean   Max    Skew   Port skew  Run
 ========  ======  =========  =====  =====  =====  =====  =========  =========
-core_clk  SS      5,545      272.8  310.9  356.0  83.3   27.4       release-5
-core_clk  TT      5,545      205.9  236.6  276.6  70.7   25.1       release-5
-core_clk  FF      5,545      168.9  195.1  232.9  64.0   23.7       release-5
-apb_clk   SS      90         74.8   83.7   89.4   14.6   8.9        release-5
-apb_clk   TT      90         55.1   63.0   68.2   13.1   7.8        release-5
-apb_clk   FF      90         44.2   51.7   57.0   12.8   7.5        release-5
+core_clk  SS      5,547      262.4  307.1  349.8  87.4   35.8       release-6
+core_clk  TT      5,547      197.4  232.4  269.0  71.5   29.6       release-6
+core_clk  FF      5,547      161.2  190.4  223.0  61.8   25.4       release-6
+apb_clk   SS      90         71.9   87.1   90.4   18.5   15.1       release-6
+apb_clk   TT      90         53.0   64.1   66.9   13.9   11.1       release-6
+apb_clk   FF      90         42.1   51.0   53.6   11.5   9.0        release-6
 ========  ======  =========  =====  =====  =====  =====  =========  =========
 
-The register skew of ``core_clk`` misses the block's own 30 ps target at SS.
-That miss stays inside the block, since the port registers sit within the
-port skew above.
+The ``core_clk`` registers include the 124 spare flops. The register skew of
+``core_clk`` misses the block's own 30 ps target at SS. That miss stays
+inside the block, since the port registers sit within the port skew above,
+which sign-off limits to 45.45 ps on ``core_clk``. The port skew at SS has
+grown from 27.4 ps in release-5 to 35.8 ps, on
+``u_coder_tx.cdr_data[52]``.
 
 Port budgets and the reference pin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -217,12 +244,12 @@ The port budgets are given in the interface document, section Port timing.
 The hand-off SDCs set each input and output delay with ``-reference_pin`` on
 one register clock pin of its clock. At each corner the flow's port-budget
 script picks a register whose arrival is nearest the mean of the table above
-(at SS in release-5, 310.9 ps for the ``core_clk`` reference and 82.2 ps for
-the ``apb_clk`` reference). A budget therefore counts from the moment the
-clock edge reaches the block's registers, not from the edge at the block's
-clock pin. At SS, for example, an ``npu_`` input with its 364 ps budget must
-be stable at the pin 364 ps after the edge reaches the registers, which is
-674.9 ps after the edge at the input of the assumed driver of ``core_clk``.
+(307.1 ps on ``core_clk`` and 87.1 ps on ``apb_clk`` at SS in release-6).
+A budget therefore counts from the moment the clock edge reaches the block's
+registers, not from the edge at the block's clock pin. At SS, for example,
+an ``npu_`` input with its 364 ps budget must be stable at the pin 364 ps
+after the edge reaches the registers, which is about 671 ps after the edge at
+the input of the assumed driver of ``core_clk``.
 
 For the chip this means:
 
@@ -232,20 +259,20 @@ For the chip this means:
   as the insertion delay of a macro clock pin.
 - Any difference between the arrival at a chip register and the block's mean
   shortens that port's budget for setup or for hold, depending on its sign.
-- The mean changes with the corner (310.9, 236.6 and 195.1 ps on
-  ``core_clk`` in release-5). A chip tree balanced at SS keeps the balance at
+- The mean changes with the corner (307.1, 232.4 and 190.4 ps on
+  ``core_clk`` in release-6). A chip tree balanced at SS keeps the balance at
   TT and FF only as far as its own delays scale with the block's.
 
 The reference pins differ by corner but not by mode. Each hand-off SDC names
-them in its header and in every port delay; sign-off chose the same pins in
-both modes:
+them in its header and in every port delay, and the SDCs that sign-off timed
+in release-6 name the same pins in both modes:
 
 ======  ======================================================  ===========================================  =========
 Corner  ``core_clk``                                            ``apb_clk``                                  Run
 ======  ======================================================  ===========================================  =========
-SS      ``u_regfile.weight_staging_q[208]$_DFFE_PP_/CLK``       ``u_apb_slave.prdata[26]$_DFFE_PP_/CLK``     release-5
-TT      ``u_sequencer.stage_bank[4]$_DFF_P_/CLK``               ``u_apb_slave.req_wdata[25]$_DFFE_PP_/CLK``  release-5
-FF      ``g_lane[2].u_quant_lane.mean[4][6]$_DFF_P_/CLK``       ``u_apb_slave.req_wdata[25]$_DFFE_PP_/CLK``  release-5
+SS      ``g_lane[3].u_quant_lane.scale_step[6]$_DFF_P_/CLK``    ``u_apb_slave.req$_SDFFE_PP0P_/CLK``         release-6
+TT      ``u_npu_rx.hold_data[75]$_DFF_P_/CLK``                  ``u_apb_slave.prdata[0]$_DFFE_PP_/CLK``      release-6
+FF      ``u_context_mac.product[473]$_DFF_P_/CLK``              ``u_apb_slave.req_wdata[5]$_DFFE_PP_/CLK``   release-6
 ======  ======================================================  ===========================================  =========
 
 Constraints
@@ -282,27 +309,27 @@ WNS in ps; every TNS is 0 in all three columns:
 =====  ======  ===========  ===============  ===============  ==========  ==============  ==============  =========
 Mode   Corner  Setup, flow  Setup, hand-off  Setup, sign-off  Hold, flow  Hold, hand-off  Hold, sign-off  Run
 =====  ======  ===========  ===============  ===============  ==========  ==============  ==============  =========
-func   SS      +10.763      +10.763          +10.763          +17.268     +17.268         +17.268         release-5
-func   TT      +96.725      +96.725          +96.725          +11.212     +11.212         +11.212         release-5
-func   FF      +136.794     +136.794         +136.794         +4.093      +4.093          +4.093          release-5
-shift  SS      +686.512     +686.512         +686.512         +17.268     +17.268         +17.268         release-5
-shift  TT      +757.774     +757.774         +757.774         +18.009     +18.009         +11.212         release-5
-shift  FF      +797.990     +797.990         +797.990         +6.280      +6.280          +4.093          release-5
+func   SS      +15.290      +15.290          +15.290          +25.073     +25.073         +25.073         release-6
+func   TT      +99.209      +99.209          +99.209          +12.538     +12.538         +12.538         release-6
+func   FF      +140.936     +140.936         +140.936         +4.043      +4.043          +4.043          release-6
+shift  SS      +668.331     +668.331         +668.331         +37.625     +37.625         +25.073         release-6
+shift  TT      +741.486     +741.486         +741.486         +21.499     +21.499         +12.538         release-6
+shift  FF      +782.387     +782.387         +782.387         +12.330     +12.330         +4.043          release-6
 =====  ======  ===========  ===============  ===============  ==========  ==============  ==============  =========
 
 The hand-off SDCs agree with the flow to 0.000 ps in every figure. In
-``shift`` mode both read more hold slack than sign-off at TT and FF. At SS
-all three read +17.268 ps, on a path that sign-off names as ``npu_tvalid``
-into ``u_npu_rx.beat_valid_q``. With ``scan_en`` held at 1, OpenSTA passes
-no rising edge through a clock gate of the kit's Liberty, whose clock arc
-carries the condition ``(ENA) + (!ENA * SE)``, so the registers behind the
-gates are not timed in ``shift`` mode by the flow, by the comparison, or by a
-chip that times the hand-off SDC in OpenSTA with the kit's Liberty (for
-example, ``u_weight_store.group1_weights[214]`` has no path in release-5's
-``shift`` SDC at SS). Sign-off reads a copy of the kit's sequential Liberty
-without that condition and times them; its figures are the block's ``shift``
-timing. A chip timer that passes the clock through the held-open gates should
-read sign-off's figures.
+``shift`` mode both read more hold slack than sign-off at every corner.
+Sign-off's worst ``shift`` hold path is the ``func`` one at each corner, and
+each ends on a register behind a clock gate (at SS, ``window[339]`` into the
+scan input of ``fill_pending`` in ``u_anchor_store``, behind
+``u_stage_gate``). With ``scan_en`` held at 1, OpenSTA passes no rising edge
+through a clock gate of the kit's Liberty, whose clock arc carries the
+condition ``(ENA) + (!ENA * SE)``, so the registers behind the gates are not
+timed in ``shift`` mode by the flow, by the comparison, or by a chip that
+times the hand-off SDC in OpenSTA with the kit's Liberty. Sign-off reads a
+copy of the kit's sequential Liberty without that condition and times them;
+its figures are the block's ``shift`` timing. A chip timer that passes the
+clock through the held-open gates should read sign-off's figures.
 
 The flow's ``shift`` SDC holds ``scan_en`` at 1 only after the reference
 pins are chosen, so that the registers behind the gates count in the mean
@@ -343,11 +370,11 @@ pins and the clock gates' SE pins), as well as setup and hold of every
 ``scan_en`` free, the clock gates pass the clock in the model, so the
 registers behind them are in its arcs.
 
-At SS, ``scan_en`` must be stable 1,917.6 ps before the rising edge of
-``core_clk`` at the block's pin and stay 218.0 ps after it, and 1,176.4 ps
-before the rising edge of ``apb_clk`` (the larger of rise and fall, release-5);
-the test controller must allow for that when it switches between shift and
-capture.
+At SS, ``scan_en`` must be stable 1,913.1 ps before the rising edge of
+``core_clk`` at the block's pin and stay 217.0 ps after it, and 1,441.7 ps
+before the rising edge of ``apb_clk`` (the larger of rise and fall in
+``gherla_epq_shift_slow.lib``, release-6). The test controller must allow
+for that when it switches between shift and capture.
 
 There is no combinational arc in either model, since no input reaches an
 output without a register. ``VDD`` and ``VSS`` are pg_pins with a voltage map
@@ -366,25 +393,25 @@ every corner. Fill and tap cells have no Liberty in the kit and no device in
 its netlist, so they add nothing. The block has one supply pair, so there is
 no split by rail.
 
-=======  ==============  ===============  ============  =====================
-Corner   ``func`` (mW)   ``shift`` (mW)   SRAMs (mW)    standard cells (mW)
-=======  ==============  ===============  ============  =====================
-SS       3.082           3.081            2.449         0.633
-TT       2.537           2.537            2.449         0.088
-FF       2.504           2.504            2.449         0.055
-=======  ==============  ===============  ============  =====================
+=======  ==============  ===============  ============  =====================  =========
+Corner   ``func`` (mW)   ``shift`` (mW)   SRAMs (mW)    standard cells (mW)    Run
+=======  ==============  ===============  ============  =====================  =========
+SS       3.016           3.015            2.449         0.567                  release-6
+TT       2.527           2.527            2.449         0.078                  release-6
+FF       2.498           2.498            2.449         0.049                  release-6
+=======  ==============  ===============  ============  =====================  =========
 
-The figures are from views on release-5's database, and the SRAM and
-standard-cell columns are those of the ``func`` models. The SRAM part is an
-estimate, since it rests on the typical-only views.
+The figures are those of release-6's models and leakage reports, and the SRAM
+and standard-cell columns are those of the ``func`` models. The SRAM part is
+an estimate, since it rests on the typical-only views.
 
 Note that OpenSTA weights each leakage state of a cell by its probability
 and takes the cell's pins as independent. The kit's states name the output
 pin as well as the inputs, so their weights add up to less than one, and the
-standard cells come out about 31% below the kit's state-averaged figures
-(0.911, 0.129 and 0.080 mW at SS, TT and FF, views on release-5's
-database). The whole block is then 8.3%, 1.6% and 1.0% below its
-state-averaged leakage (3.360, 2.578 and 2.529 mW). The cause was read from
+standard cells come out about 29% below the kit's state-averaged figures
+(0.794, 0.111 and 0.069 mW at SS, TT and FF, ``make check-views`` of
+release-6). The whole block is then 7.0%, 1.3% and 0.8% below its
+state-averaged leakage (3.243, 2.560 and 2.518 mW). The cause was read from
 the OpenSTA source and the kit's Liberty, not traced cell by cell. A chip
 budget that needs the state-averaged figure should take the second set.
 
@@ -409,9 +436,9 @@ per corner, from the limits that the block was signed off with:
 =======  ===========================  =============================  =========
 Corner   ``max_transition``, inputs   ``max_capacitance``, outputs   Run
 =======  ===========================  =============================  =========
-SS       11.6 to 30.0 ps              89.13 to 92.00 fF              release-5
-TT       7.4 to 20.7 ps               89.13 to 92.00 fF              release-5
-FF       5.6 to 15.8 ps               89.13 to 92.00 fF              release-5
+SS       11.6 to 34.3 ps              89.30 to 91.99 fF              release-6
+TT       7.4 to 23.5 ps               89.30 to 91.99 fF              release-6
+FF       5.6 to 17.6 ps               89.30 to 91.99 fF              release-6
 =======  ===========================  =============================  =========
 
 ``write_timing_model`` writes each setup and hold value as one number, taken
@@ -420,9 +447,9 @@ with 0 ps at every input and with every input at its limit, and keeps the
 larger of the two values of every setup and hold, so that each check holds
 for any transition up to the limit. The other arcs (clock to output, clock
 tree paths) are those at the limit; between 0 ps and the limit they differ
-by at most 9.0, 6.0 and 3.9 ps at SS, TT and FF (a minimum clock tree path),
-and the checks by at most 4.5, 2.5 and 1.7 ps (``model_<mode>_<corner>.txt``
-in the views, release-5). A chip that drives an input
+by at most 9.0, 5.7 and 3.7 ps at SS, TT and FF (a minimum clock tree path),
+and the checks by at most 4.6, 2.7 and 1.8 ps (``model_<mode>_<corner>.txt``
+in the views, release-6). A chip that drives an input
 more slowly than its limit must time that port from the block's netlist.
 
 Resets in the model
@@ -433,7 +460,7 @@ asynchronous inputs, and each passes a two-flop synchronizer in its own clock
 domain before it acts (section Resets). The block's own constraint on them is
 in the hand-off SDC: ``set_max_delay 909 -ignore_clock_latency`` from the pin
 to the first synchronizer stage, with no hold check. That bound lies inside
-the block and is held by its sign-off (release-5). The chip needs no recovery
+the block and is held by its sign-off (release-6). The chip needs no recovery
 or removal check at the block's pin; it must meet each reset's minimum
 assertion length (section Resets).
 
@@ -441,8 +468,8 @@ What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Dynamic power. The files carry the leakage (above) but no internal or
-  switching power tables. The block's power is 96.3 mW at TT on the workload
-  run (release-5 sign-off), 69.5 mW of it in the SRAMs.
+  switching power tables. The block's power is 88.7 mW at TT on the workload
+  run (release-6 sign-off), 69.4 mW of it in the SRAMs (section Power).
 - Paths inside the block. They are the block's own sign-off, and its SRAM
   paths are estimates, because the SRAM timing comes from typical-only views
   derated by 10%.
@@ -462,13 +489,101 @@ Tree paths in ps (rise / fall), capacitance in fF:
 ========  ======  ===============  ===============  ===========  =========
 Clock     Corner  Min tree path    Max tree path    Capacitance  Run
 ========  ======  ===============  ===============  ===========  =========
-core_clk  SS      219.7 / 226.3    359.0 / 380.1    5.08         release-5
-core_clk  TT      168.8 / 175.4    279.3 / 297.8    5.26         release-5
-core_clk  FF      139.9 / 145.9    235.6 / 252.3    5.54         release-5
-apb_clk   SS      64.6 / 68.2      84.3 / 87.8      6.75         release-5
-apb_clk   TT      48.0 / 51.0      64.9 / 69.0      6.93         release-5
-apb_clk   FF      39.1 / 41.4      54.7 / 58.4      7.20         release-5
+core_clk  SS      223.1 / 229.9    351.5 / 374.1    5.62         release-6
+core_clk  TT      171.7 / 178.5    269.7 / 286.9    5.80         release-6
+core_clk  FF      142.6 / 148.8    224.1 / 237.8    6.07         release-6
+apb_clk   SS      60.7 / 67.0      82.7 / 87.3      7.98         release-6
+apb_clk   TT      45.7 / 49.2      62.1 / 65.0      8.16         release-6
+apb_clk   FF      36.9 / 39.0      50.2 / 52.3      8.44         release-6
 ========  ======  ===============  ===============  ===========  =========
+
+Power
+-----
+
+Sign-off's power check gives the block's power at TT (0.70 V, 25 C) in
+``func`` mode on the testbench's workload run. Over the 4,291 ns that it
+counts, the NPU sends four channels a cycle and the coder is always ready,
+with ``core_clk`` at 0.909 ns and ``apb_clk`` at 10 ns. The activity comes
+from a simulation without cell delays, so glitch power is left out. Every
+SRAM counts at its Liberty power plus the power that the specification gives
+it for IR analysis (3 mW per 256x128, 2 mW per 256x64 or 64x256, 1 mW per
+128x64), 44.0 mW over the 19 macros. The SRAM figures, and therefore the
+total, are estimates.
+
+By class, in mW:
+
+=============================  =======  =========
+Class                          Power    Run
+=============================  =======  =========
+Clock network                  4.62     release-6
+Registers                      6.02     release-6
+Combinational logic            8.61     release-6
+SRAMs                          69.45    release-6
+Total                          88.70    release-6
+=============================  =======  =========
+
+Of the total, the Liberty gives 32.95 mW of internal power, 9.21 mW of
+switching power and 2.53 mW of leakage, and the SRAMs' specified power adds
+44.00 mW. The workload's energy is 380.6 nJ (release-6).
+
+``make power-breakdown`` sums sign-off's instance power by unit. A cell
+counts in the unit of its instance name. A synthesized gate, which keeps no
+module name, counts in the unit of the nearest register or SRAM that it
+feeds, and a clock buffer behind a clock gate counts in the gate's unit, so
+the clock trunk ahead of the gates counts in the top level. The standard
+cells of each unit are summed into one row, in mW:
+
+==========================  ========  =========  =======  ======  =========
+Unit                        Internal  Switching  Leakage  Total   Run
+==========================  ========  =========  =======  ======  =========
+``u_context_mac``           2.431     1.786      0.050    4.266   release-6
+``u_anchor_store``          1.553     0.812      0.007    2.371   release-6
+``u_tile_buffer``           0.667     1.563      0.001    2.232   release-6
+top level, clock trunk      0.742     0.940      0.004    1.687   release-6
+``u_coder_tx``              0.973     0.463      0.001    1.439   release-6
+``u_weight_store``          0.565     0.584      0.003    1.151   release-6
+``g_lane[1].u_quant_lane``  0.664     0.413      0.002    1.079   release-6
+``g_lane[0].u_quant_lane``  0.662     0.408      0.002    1.072   release-6
+``g_lane[3].u_quant_lane``  0.669     0.370      0.002    1.040   release-6
+``u_npu_rx``                0.696     0.292      0.001    0.989   release-6
+``g_lane[2].u_quant_lane``  0.630     0.354      0.002    0.985   release-6
+``u_sequencer``             0.190     0.082      0.000    0.272   release-6
+``u_regfile``               0.217     0.003      0.003    0.225   release-6
+spare cells                 0.171     0.000      0.000    0.171   release-6
+``g_lane[3].u_cdf_table``   0.016     0.060      0.000    0.076   release-6
+``g_lane[2].u_cdf_table``   0.014     0.052      0.000    0.066   release-6
+``g_lane[1].u_cdf_table``   0.012     0.043      0.000    0.055   release-6
+``g_lane[0].u_cdf_table``   0.012     0.039      0.001    0.052   release-6
+``u_apb_slave``             0.011     0.000      0.000    0.011   release-6
+``u_core_reset``            0.006     0.000      0.000    0.006   release-6
+``u_readback_gate``         0.001     0.000      0.000    0.001   release-6
+``u_apb_reset``             0.001     0.000      0.000    0.001   release-6
+Standard cells              10.903    8.264      0.079    19.247  release-6
+==========================  ========  =========  =======  ======  =========
+
+The SRAMs, in mW:
+
+==========================  ======  ========  =========  ======  =========
+Unit                        Macros  Liberty   Specified  Total   Run
+==========================  ======  ========  =========  ======  =========
+``u_tile_buffer``           8       11.564    16.0       27.564  release-6
+``g_lane[3].u_cdf_table``   2       3.069     6.0        9.069   release-6
+``g_lane[2].u_cdf_table``   2       3.057     6.0        9.057   release-6
+``g_lane[0].u_cdf_table``   2       3.043     6.0        9.043   release-6
+``g_lane[1].u_cdf_table``   2       3.013     6.0        9.013   release-6
+``u_anchor_store``          2       1.563     2.0        3.563   release-6
+``u_weight_store``          1       0.140     2.0        2.140   release-6
+SRAMs                       19      25.449    44.0       69.449  release-6
+==========================  ======  ========  =========  ======  =========
+
+The spare cells draw 0.171 mW because their 124 flops hang on the
+``core_clk`` tree.
+
+The workload runs the engine at its full rate with no stall at the coder
+port, so the chip should budget about 88.7 mW at TT for each engine that
+streams, or about 710 mW for all eight. Of that, 44 mW is the SRAM power
+that the specification gives for IR analysis rather than a measured figure.
+Power at SS and FF, and on other workloads, was not measured.
 
 Supplies
 --------
@@ -485,40 +600,43 @@ points out with the power grid.
 =====  ======  ==============================  ==============================  =========
 Rail   Points  Columns (x)                     Rows (y)                        Run
 =====  ======  ==============================  ==============================  =========
-VDD    24      9.488 to 259.488, every 50 um   14.672 to 164.672, every 50 um  release-5
-VSS    15      34.488 to 234.488, every 50 um  39.672 to 139.672, every 50 um  release-5
+VDD    24      9.488 to 259.488, every 50 um   14.672 to 164.672, every 50 um  release-6
+VSS    15      34.488 to 234.488, every 50 um  39.672 to 139.672, every 50 um  release-6
 =====  ======  ==============================  ==============================  =========
 
-Every IR figure in these notes comes from the static ``ir`` check of
-release-5's own sign-off, which ran on the final database with every supply
-pin on its net (grid check 7 of 7) and passed on both rails.
+The grid and its feed points are those of release 1.3, and release-6's feed
+point list is the same as release-5's. Every IR figure in these notes comes
+from the static ``ir`` check of release-6's own sign-off, which ran on the
+final database with every supply pin on its net (grid check 7 of 7) and
+passed on both rails.
 
 The analysis takes the block's power at TT on the workload run and holds
 every feed point of a rail at the ideal supply of 0.7 V. Each point's current
-is the sum of the branch currents that leave its node in the analysis. Each
-rail sums to 137.6 mA, which is 96.3 mW at 0.7 V. The SRAM power is only what
+is the sum of the branch currents that leave its node in the analysis, added
+up for these notes from the branch currents that the check wrote. Each rail
+sums to 126.7 mA, which is 88.7 mW at 0.7 V. The SRAM power is only what
 the macros' Liberty and the specified SRAM powers give, so the currents are
 estimates.
 
-VDD currents in mA, run release-5:
+VDD currents in mA, run release-6:
 
 =======  =====  ======  =======  =======  =======  =======
 y \\ x   9.488  59.488  109.488  159.488  209.488  259.488
 =======  =====  ======  =======  =======  =======  =======
-164.672  5.67   8.34    5.99     5.03     6.21     2.57
-114.672  3.16   7.74    6.88     5.91     6.91     3.76
-64.672   3.86   7.25    6.96     6.24     7.06     3.85
-14.672   5.77   8.17    6.22     5.23     6.32     2.50
+164.672  5.47   7.46    4.94     4.73     6.10     2.51
+114.672  2.93   6.18    5.33     5.53     6.78     3.64
+64.672   3.61   6.39    5.98     5.88     6.88     3.74
+14.672   5.59   7.69    5.77     4.97     6.19     2.42
 =======  =====  ======  =======  =======  =======  =======
 
-VSS currents in mA, run release-5:
+VSS currents in mA, run release-6:
 
 =======  ======  ======  =======  =======  =======
 y \\ x   34.488  84.488  134.488  184.488  234.488
 =======  ======  ======  =======  =======  =======
-139.672  11.87   11.79   7.77     10.37    7.99
-89.672   8.13    8.28    7.41     7.34     6.87
-39.672   12.34   12.43   7.86     9.58     7.56
+139.672  10.92   9.98    6.75     10.04    7.84
+89.672   7.19    6.79    6.47     7.09     6.66
+39.672   11.72   11.44   7.27     9.25     7.30
 =======  ======  ======  =======  =======  =======
 
 VSS has fewer points than VDD on the same core, so each VSS point carries
@@ -539,13 +657,15 @@ drop.
 =====  ===================  ===============  ================================================  =========
 Rail   Share (3% of 0.7 V)  Drop used        Worst place                                       Run
 =====  ===================  ===============  ================================================  =========
-VDD    21.0 mV              16.4 mV, 2.34%   north tile-buffer SRAM                            release-5
-                                             ``u_tile_buffer.g_bank[0].g_group[1].u_hyper``
-                                             at (81.8, 156.288)
-VSS    21.0 mV              19.1 mV, 2.73%   south-west tile-buffer SRAM at (11.6, 22.944)     release-5
+VDD    21.0 mV              15.0 mV, 2.15%   south tile-buffer SRAM                            release-6
+                                             ``u_tile_buffer.g_bank[1].g_group[1].u_hyper``
+                                             at (81.8, 23.328)
+VSS    21.0 mV              18.3 mV, 2.62%   south-west tile-buffer SRAM                       release-6
+                                             ``u_tile_buffer.g_bank[1].g_group[0].u_latent``
+                                             at (11.6, 22.944)
 =====  ===================  ===============  ================================================  =========
 
-Both rails are inside the share, with 4.6 mV to spare on ``VDD`` and 1.9 mV
+Both rails are inside the share, with 6.0 mV to spare on ``VDD`` and 2.7 mV
 on ``VSS``.
 
 Resets
@@ -602,8 +722,9 @@ An APB reset holds ``irq`` low only while it lasts.
 Scan
 ----
 
-Every flop of the logic is on a scan chain. The SRAM contents and the 122
-spare flops (section Spare cells and metal revisions) are on none. The block has eight chains with their own ports. Chains 0 to 6 are
+Every flop of the logic is on a scan chain. The SRAM contents and the 124
+spare flops (section Spare cells and metal revisions) are on none. The block
+has eight chains with their own ports. Chains 0 to 6 are
 clocked by ``core_clk`` and chain 7 by ``apb_clk``, so the chip's test
 controller must shift chain 7 on ``apb_clk``. No chain crosses between the
 clocks, and none needs a lockup latch at the block's boundary.
@@ -612,19 +733,20 @@ The scan flop (SDFH) has only an inverted output, so each flop inverts and a
 chain of odd length inverts from ``scan_in`` to ``scan_out``. The pattern
 tool must be told which chains invert. The lengths come from the flow's
 stitch report, and the scan shift simulation on the final netlist of
-release-5 passed every chain with them.
+release-6 passed every chain with them. The ``scan_in`` and ``scan_out`` pins
+are those of the pin plan (section Pins).
 
 =====  ========  =====  =======  =============  ==============  =========
 Chain  Clock     Flops  Inverts  ``scan_in`` x  ``scan_out`` x  Run
 =====  ========  =====  =======  =============  ==============  =========
-0      core_clk  775    yes      37.068         68.652          release-5
-1      core_clk  775    yes      70.284         78.828          release-5
-2      core_clk  775    yes      87.660         95.340          release-5
-3      core_clk  775    yes      96.204         105.036         release-5
-4      core_clk  775    yes      106.284        117.420         release-5
-5      core_clk  774    no       117.708        129.708         release-5
-6      core_clk  774    no       167.532        253.548         release-5
-7      apb_clk   90     no       132.108        151.596         release-5
+0      core_clk  775    yes      37.068         68.652          release-6
+1      core_clk  775    yes      70.284         78.828          release-6
+2      core_clk  775    yes      87.660         95.340          release-6
+3      core_clk  775    yes      96.204         105.036         release-6
+4      core_clk  775    yes      106.284        117.420         release-6
+5      core_clk  774    no       117.708        129.708         release-6
+6      core_clk  774    no       167.532        253.548         release-6
+7      apb_clk   90     no       132.108        151.596         release-6
 =====  ========  =====  =======  =============  ==============  =========
 
 The ``shift`` SDC runs both clocks at 10 ns, holds ``scan_en`` at 1 and gives
@@ -646,26 +768,27 @@ Spare cells and metal revisions
 The base carries spare cells for changes made in metal alone, and a version
 byte that such a change can move. The plan (section Spare cells and metal
 revisions) gives the mix and the lattice. Figures here are those of run
-release-5 (``runs/release-5.rst``).
+release-6, from ``make spare-reach`` on its routed block.
 
-There are 61 clusters of 14 cells, 854 spares and 8 revision partners, or
-2.07% of the standard cells. Each cluster holds two SDFHx1 flops, one
-XNOR2x1, AOI21x1, OAI21x1 and NOR2x1, two NAND2x1, a BUFx2, a BUFx4f, an
-INVx1, an INVx3 and a tie-low and a tie-high cell, in two adjacent rows. The
-spares are named ``spare_cNN_<kind>_<n>`` (``spare_c07_nand2_1``), and each
-cluster's inputs are tied to its net ``spare_cNN_low``. Cluster centres are
-listed in ``build/flow/reports/spare_clusters.txt`` and drawn in black in the
-README's picture. The placed block has 49,571 instances with the spares and
-48,709 without (40,682 logic cells, 8,008 taps and 19 macros; fill not
-counted).
+There are 62 clusters of 14 cells, so 868 spares, and 8 revision partners, 876
+cells in all or 2.09% of the standard cells. Each cluster holds two SDFHx1
+flops, one XNOR2x1, AOI21x1, OAI21x1 and NOR2x1, two NAND2x1, a BUFx2, a
+BUFx4f, an INVx1, an INVx3 and a tie-low and a tie-high cell, in two adjacent
+rows. The spares are named ``spare_cNN_<kind>_<n>`` (``spare_c07_nand2_1``),
+and each cluster's inputs are tied to its net ``spare_cNN_low``. Cluster
+centres are listed in ``build/flow/reports/spare_clusters.txt`` and drawn in
+black in the README's picture. The placed block has 49,899 instances with the
+spares and 49,023 without (40,996 logic cells, 8,008 taps and 19 macros; fill
+not counted).
 
-Every logic cell lies within 25 um of a cluster (centre to centre) except 8
-cells of the pin channel east of the bank 1 group 1 hyperprior macro on the
-south edge (x 80 to 100 um), which are up to 27.3 um away, because the
-lattice point there falls on the macro and moves to the channel west of it.
-The 95th percentile is 14.2 um. ``make spare-reach`` writes the figures by
-unit (``runs/excerpts/release-5/spare_reach.txt``) and fails if a spare has
-moved, changed master or orientation, or gone since the floorplan.
+Every logic cell lies within 25 um of a cluster (centre to centre). The
+worst distance is 24.0 um and the 95th percentile 13.9 um. The south and
+north rows west of the CDF columns now take a lattice point in every gap
+between the edge macros, which gives the pin channel east of the bank 1
+group 1 hyperprior macro a cluster of its own. ``make spare-reach`` writes
+the figures by unit (``build/flow/reports/spare_reach.txt``) and fails if a
+spare has moved, changed master or orientation, or gone since the floorplan.
+In release-6 none had.
 
 The spare flops hang on the ``core_clk`` tree, with their scan enable and
 scan input tied low, so they belong to no chain and a metal change that uses
@@ -676,7 +799,7 @@ with constant data and do not appear in the timing models.
 The low byte of ``ID`` reads 0x01 in the base. Each bit comes from its own
 tie cell (``u_regfile.g_revision[N].u_revision_tie``), and a tie of the
 other value (``spare_revisionN``) stands beside it. All sixteen stand in one
-row at x 122.6 to 125.2 um, y 118.8 um, next to cluster ``spare_c45``. A
+row at x 122.6 to 125.2 um, y 118.8 um, next to cluster ``spare_c46``. A
 metal revision moves a bit's net from its tie to the partner, so software
 reads the revision from ``ID[7:0]``.
 
@@ -706,17 +829,23 @@ reads it from ``ID[7:0]``. Run trial-1 qualified the stage on a trial change
 Open items at hand-off
 ----------------------
 
-Release-5 signs off in both modes, with no routing violation and every
+Release-6 signs off in both modes, with no routing violation and every
 supply pin on its net. These items still reach the chip:
 
-- The pins stand on the edges and in the groups of release 1.2, but at other
-  places, and ``npu_tlast``, ``npu_tready``, ``npu_tvalid`` and ``cdr_last``
-  are on M4 instead of M6 (section Pins). A chip floorplan made for release
-  1.2's abstract must take the release 1.3 abstract.
-- Setup at SS holds by 10.8 ps, on the path from ``u_coder_tx.cdr_valid``
-  to the output ``cdr_valid``. The budget of ``cdr_valid`` counts from the
-  mean register arrival (see Port budgets and the reference pin), so a chip
-  clock that shortens it by more than 10.8 ps at SS fails this path.
+- The pins are those of release 1.3 in layer, size and place (section Pins),
+  so a chip floorplan made for the release 1.3 abstract keeps its pin
+  connections. The abstract's obstructions reach 0.186 um further north than
+  in release 1.3 (section Outline and stack). A chip floorplan made for
+  release 1.2's abstract must take the new one, since the pins moved along
+  their edges and ``npu_tlast``, ``npu_tready``, ``npu_tvalid`` and
+  ``cdr_last`` went from M6 to M4 in release 1.3.
+- The ports with the least setup slack at SS are the output ``cdr_data[2]``,
+  from ``u_coder_tx.cdr_data[2]``, with 17.6 ps, and the input ``cdr_ready``
+  into ``u_coder_tx.stall`` with 21.4 ps (sign-off of release-6). Both
+  budgets count from the mean register arrival (see Port budgets and the
+  reference pin), so a chip clock that shortens them by more than that at SS
+  fails these paths. The block's own worst setup path at SS holds by
+  15.3 ps.
 - The SRAM macros have only a typical timing view, derated by 10%. Every
   path through an SRAM, and the SRAM part of the power and IR figures, are
   estimates.
@@ -725,32 +854,33 @@ supply pin on its net. These items still reach the chip:
   Constraints). Sign-off times them; a chip that times the hand-off ``shift``
   SDC in OpenSTA with the kit's Liberty does not.
 - Each input's ``max_transition`` is the transition that the SDC's BUFx4
-  driver gives, 5.6 to 30.0 ps over the corners (release-5). A chip that
+  driver gives, 5.6 to 34.3 ps over the corners (release-6). A chip that
   drives a pin more slowly must time that port from the block's netlist.
-- Sign-off's DRC check ran on sampled windows of the die. Release-5's own
+- Sign-off's DRC check ran on sampled windows of the die. Release-6's own
   draw covered 98 of its 486 windows with no marker beyond a stock block's.
   The ten further draws of run drc-coverage (``runs/drc-coverage.rst``) were
-  made on the layout of release-2 and release-4, which release-5 does not
-  share, so the other 388 windows of release-5's die have not been checked
+  made on the layout of release-2 and release-4, which release-6 does not
+  share, so the other 388 windows of release-6's die have not been checked
   by the deck.
 
 The block also misses two clock targets of the plan (own clock report of
-release-5):
+release-6):
 
-- Register skew of ``core_clk`` is 83.3 ps at SS against 30 ps.
+- Register skew of ``core_clk`` is 87.4 ps at SS against 30 ps.
 - 11 of the 19 SRAM clock pins lead the register mean at SS by less than
-  40 ps or by more than 60 ps. Six of the eight CDF macros lead by 27.3 to
-  35.0 ps and the weight macro by 22.0 ps, while the four tile-buffer macros
-  of bank 0 lead by 80.4 to 80.8 ps.
+  40 ps or by more than 60 ps. Six of the eight CDF macros lead by 23.4 to
+  30.4 ps and the bank 1 anchor macro by 0.4 ps, while the four tile-buffer
+  macros of bank 0 lead by 71.3 to 73.0 ps. The weight macro, which missed
+  in release-5, leads by 46.0 ps.
 
 Setup and hold pass at every corner in both modes with these leads and this
 skew, and the port registers stay within sign-off's port skew limit of
-45.45 ps (27.4 ps at SS). The two misses stay inside the block and are in the
+45.45 ps (35.8 ps at SS). The two misses stay inside the block and are in the
 README's table of results.
 
 The ECO has an optional clock balance (``ECO_CLOCK_BALANCE=1``) that pads
 early register groups and early SRAM clocks with buffers on the extracted
-arrivals. It is off by default and was off in release-5, so the hand-off
+arrivals. It is off by default and was off in release-6, so the hand-off
 views contain no such pads. Run release-3 built the block with it and did
 not sign off (one hold miss of 2.2 ps at SS). Its clock figures (42.0 ps of
 register skew at SS, six SRAM leads over 60 ps) therefore do not describe the
