@@ -37,8 +37,8 @@ $(ECO_BUILD)/metal_eco.hash: $(PLATFORM_BUILD)/asap7.hash FORCE
 # carried leaves no database behind. The four sessions map and reconnect,
 # route the changed nets in a scratch design, splice them into the patched
 # design and compare it with the base, and write the DEF and netlist. When
-# the router leaves violations at spare cells, the mapping runs again
-# without them, up to ECO_ATTEMPTS times.
+# the router or the routing check after the splice leaves violations at spare
+# cells, the mapping runs again without them, up to ECO_ATTEMPTS times.
 ECO_ATTEMPTS ?= 3
 
 $(ECO_FINAL).odb: SHELL := /bin/bash
@@ -49,12 +49,11 @@ $(ECO_FINAL).odb: $(ECO_BUILD)/metal_eco.hash | $(PLATFORM_BUILD)/asap7.done
 	for attempt in $$(seq $(ECO_ATTEMPTS)); do \
 		$(call ECO_RUN,metal_eco) || exit 1; \
 		rm -f $(ECO_WORK)/blocked_spares.txt; \
-		$(call ECO_RUN,metal_eco_route) && break; \
+		$(call ECO_RUN,metal_eco_route) && $(call ECO_RUN,metal_eco_splice) && break; \
 		if [ $$attempt -eq $(ECO_ATTEMPTS) ] || [ ! -s $(ECO_WORK)/blocked_spares.txt ]; then exit 1; fi; \
 		cat $(ECO_WORK)/blocked_spares.txt >> $(ECO_WORK)/excluded_spares.txt; \
 		echo "metal ECO: attempt $$((attempt + 1)) without $$(tr '\n' ' ' < $(ECO_WORK)/blocked_spares.txt)"; \
 	done
-	$(call ECO_RUN,metal_eco_splice)
 	cp $(basename $(ECO_BASE)).lef $(ECO_FINAL).lef
 	$(call ECO_RUN,metal_eco_finish,FLOW_INPUT=$(ECO_WORK)/spliced.odb FLOW_OUTPUT=$@)
 

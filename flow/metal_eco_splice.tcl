@@ -246,4 +246,61 @@ if {[llength $open_nets] > 0} {
   puts "metal ECO: without wires, as they have fewer than two pins: [join $open_nets {, }]"
 }
 
+# ROUTING CHECK
+# The router of the scratch design saw the held nets only as special shapes,
+# and on release-6's base it left an M3 corner spacing marker against one of
+# them that sign-off's routing check found. The router's checker therefore
+# runs again here over the changed nets with every net a normal one. A marker
+# that names a changed net blocks the spares on that net, so that the stage
+# maps again without them. Markers on unchanged nets alone are left to
+# sign-off, since the checker also reports false ones at the edges of its box.
+set margin [expr {10 * $dbu}]
+set check_box {}
+foreach name $rerouted {
+  set box [[$block findNet $name] getBBox]
+  if {$box eq "NULL"} {
+    continue
+  }
+  set grown [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  if {$check_box eq ""} {
+    set check_box $grown
+  } else {
+    lassign $check_box x0 y0 x1 y1
+    lassign $grown a0 b0 a1 b1
+    set check_box [list [expr {min($x0, $a0)}] [expr {min($y0, $b0)}] [expr {max($x1, $a1)}] [expr {max($y1, $b1)}]]
+  }
+}
+if {$check_box ne ""} {
+  drt::check_drc -box $check_box -output_file $work/splice_drc.rpt
+  set blocked [dict create]
+  set markers 0
+  set report_file [open $work/splice_drc.rpt]
+  while {[gets $report_file line] >= 0} {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    set hit 0
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> name] && [dict exists $changed $name]} {
+        set hit 1
+        foreach iterm [[$block findNet $name] getITerms] {
+          if {[string match spare_* [[$iterm getInst] getName]]} {
+            dict set blocked [[$iterm getInst] getName] 1
+          }
+        }
+      }
+    }
+    incr markers $hit
+  }
+  close $report_file
+  if {$markers > 0} {
+    set list_file [open $work/blocked_spares.txt w]
+    puts -nonewline $list_file [join [lmap name [dict keys $blocked] {string cat $name "\n"}] ""]
+    close $list_file
+    stop "the routing check found $markers markers on changed nets, at [join [dict keys $blocked] {, }] ($work/splice_drc.rpt)"
+  }
+  puts "metal ECO: routing check over the changed nets, 0 markers on them"
+}
+
 write_db $work/spliced.odb

@@ -34,6 +34,10 @@ release-5      aecc0a6   sign-off        +10.8   0      +4.1  0         0      5
 trial-1        ec85975   metal ECO       +11.4   0      +4.1  0         0      5683  trial-1.rst
 spare-lattice  cc7b25d   place           \-      \-     \-    \-        \-     \-    spare-lattice-1.rst
 trial-2        bbdb87a   metal ECO       \-      \-     \-    \-        \-     \-    trial-2.rst
+power-1        e4d47bc   clock tree      +1.5    0      +5.8  \-        \-     \-    power-1.rst
+release-6      a019497   sign-off        +15.3   0      +4.0  0         0      5631  release-6.rst
+release-7      a019497   @R7@
+trial-3        @T3@
 =============  ========  ==============  ======  =====  ====  ========  =====  ====  ===================
 
 Runs 1 to 4 used RTL that was still changing and was not committed at the

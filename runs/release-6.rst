@@ -1,11 +1,11 @@
-Release 1.4 build (release-6)
-=============================
+Release 1.4 builds (release-6, release-7)
+=========================================
 
 Release 1.4 was built twice from clean clones with an empty build folder, an
 empty ``HOME`` and the pinned 12 threads of ``flow/flow.mk``, each by
 ``make signoff SIGNOFF_ARGS=--record``.
 
-- release-6a started at 16:32:44 UTC on commit d22703a. It stopped in the ECO
+- release-6 started at 16:32:44 UTC on commit d22703a. It stopped in the ECO
   stage after 4,066 s on an error of our own (``Error: eco.tcl, 80 can't read
   "kept_nets": no such variable``): the new procedure that keeps the nets of
   kept cells out of repair had taken the net list out of ``flow/eco.tcl``,
@@ -15,15 +15,15 @@ empty ``HOME`` and the pinned 12 threads of ``flow/flow.mk``, each by
   compares the content of each stage's inputs and a019497 changes only
   ``flow/eco.tcl`` and documents, it redid the ECO and everything after it
   and kept the earlier stages. It ended at 19:13:38 UTC.
-- release-6 is one uninterrupted call at a019497, started at 18:03:03 UTC
-  beside release-6a, so both ran slower than alone. @ONECALL@
+- release-7 is one uninterrupted call at a019497, started at 18:03:03 UTC
+  beside release-6, so both ran slower than alone. @ONECALL@
 
-Figures in this record and in ``runs/excerpts/release-6/`` are release-6a's
-unless marked; @SAME@
+Figures in this record and in ``runs/excerpts/release-6/`` are release-6's.
+@SAME@
 
 ``signoff run signoff/gherla_epq.toml --release`` ran with its own ``--out``
 from a clone of a019497 beside the sign-off lock, with ``build/`` linked to
-release-6a's build folder and ``runs/signoff.csv`` as release-6a's
+release-6's build folder and ``runs/signoff.csv`` as release-6's
 ``--record`` had written it (``excerpts/release-6/release.txt``). @RELEASE@
 
 What changed
@@ -42,7 +42,7 @@ What changed
 - Spares: 62 clusters, and each revision partner drives a net of its own.
 - Views: each Liberty model carries ``cell_leakage_power``.
 
-Stages (release-6a)
+Stages (release-6)
 -------------------
 
 ============  ===========  ====================================================
@@ -77,7 +77,7 @@ frozen check passed on the pin plan: ports, pins, pin order and outline
 unchanged.
 
 =====================================  ===========  ===========
-Figure                                 release-5    release-6a
+Figure                                 release-5    release-6
 =====================================  ===========  ===========
 power_mw (TT, workload)                96.318       88.697
 clock / sequential / combinational     7.688 / 7.581 / 11.572  4.618 / 6.025 / 8.607
