@@ -257,7 +257,7 @@ if {[llength $open_nets] > 0} {
 set margin [expr {10 * $dbu}]
 set check_box {}
 foreach name $rerouted {
-  set box [[$block findNet $name] getBBox]
+  set box [[$block findNet $name] getTermBBox]
   if {$box eq "NULL"} {
     continue
   }

@@ -1,0 +1,35 @@
+DRC draws on the release 1.4 layout (drc-coverage-2)
+====================================================
+
+Sign-off's drc check runs the kit's deck on 98 of the die's 486 windows,
+and ``--seed`` draws others. Run drc-coverage drew seeds 1 to 10 on the
+layout of release 1.2. This run draws the same seeds on release-6's layout,
+whose final database, DEF and netlist are byte for byte those of release-7,
+and whose GDS equals release-7's apart from its dates
+(``scripts/gds_compare.py``).
+
+Each draw was ``signoff run signoff/gherla_epq.toml --only drc --seed N -j 3
+--out DIR/seedN`` from release-6's checkout, at nice 19, three at a time and
+beside the release-7 build, the release check and the trial, so the times
+are long. ``scripts/drc_windows.py`` places each window clip on the 27 x 18
+grid, as in drc-coverage.
+
+=========  ====  =======  ===========  =======  ==========================  =============
+Draw       Seed  Windows  New windows  Covered  Stock markers (not judged)  Seconds (drc)
+=========  ====  =======  ===========  =======  ==========================  =============
+release-6  none  98       98           98       160,720                     in sign-off
+seed1      1     98       51           149      162,315                     4,118
+seed2      2     98       27           176      160,156                     4,042
+seed3      3     98       15           191      161,374                     4,064
+seed4      4     98       12           203      160,811                     2,707
+seed5      5     98       18           221      160,645                     2,712
+seed6      6     98       10           231      161,212                     2,755
+=========  ====  =======  ===========  =======  ==========================  =============
+
+Every draw passed with ``drc_violations`` 0, so no marker beyond the rules
+that stock blocks break too called for a fix. 231 of the 486 windows were
+checked at least once (276 on release 1.2's layout after eleven draws). The
+windows never drawn are listed in ``excerpts/drc-coverage-2/coverage.txt``;
+the deck has not checked them on this layout.
+
+Not done: @DRCNOT@
