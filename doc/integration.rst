@@ -18,7 +18,10 @@ the same clone. The first ``make signoff`` stopped at the ECO stage, because
 ``eco.tcl`` could not read its list of kept nets. After a019497 fixed
 ``eco.tcl``, the second ``make signoff`` found only the inputs of the ECO and
 finish stages changed and started again from the routed database, so
-synthesis to routing come from the first part.
+synthesis to routing come from the first part. Run release-7 then built a019497 in one
+call from a clean clone and gave the same final database, DEF and netlist
+byte for byte, the same GDS apart from its dates, and the same sign-off
+figures.
 
 Release 1.4 keeps the outline, grid and pins of release 1.3. It adds one
 spare-cell cluster (62 in all), puts the register file's staging registers

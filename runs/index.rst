@@ -36,7 +36,8 @@ spare-lattice  cc7b25d   place           \-      \-     \-    \-        \-     \
 trial-2        bbdb87a   metal ECO       \-      \-     \-    \-        \-     \-    trial-2.rst
 power-1        e4d47bc   clock tree      +1.5    0      +5.8  \-        \-     \-    power-1.rst
 release-6      a019497   sign-off        +15.3   0      +4.0  0         0      5631  release-6.rst
-release-7      a019497   @R7@
+release-7      a019497   sign-off        +15.3   0      +4.0  0         0      5631  release-6.rst
+drc-coverage-2 a019497   DRC, 6 seeds    \-      \-     \-    \-        0      \-    drc-coverage-2.rst
 trial-3        @T3@
 =============  ========  ==============  ======  =====  ====  ========  =====  ====  ===================
 

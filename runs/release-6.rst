@@ -16,15 +16,22 @@ empty ``HOME`` and the pinned 12 threads of ``flow/flow.mk``, each by
   ``flow/eco.tcl`` and documents, it redid the ECO and everything after it
   and kept the earlier stages. It ended at 19:13:38 UTC.
 - release-7 is one uninterrupted call at a019497, started at 18:03:03 UTC
-  beside release-6, so both ran slower than alone. @ONECALL@
+  beside release-6, so both ran slower than alone. It ended at 21:34:31 UTC
+  after 12,688 s, make exiting with status 2 on ``MISS clock-report`` alone,
+  and sign-off gave ``SIGNOFF PASS gherla_epq: 28 passed``.
 
 Figures in this record and in ``runs/excerpts/release-6/`` are release-6's.
-@SAME@
+Release-7's final database, DEF and netlist are byte for byte release-6's,
+its GDS equals release-6's apart from the dates (``scripts/gds_compare.py``),
+and every sign-off figure of its report is release-6's but
+``rtl_simulation_s`` (16.4 s against 19.4 s). Every stage database up to
+detailed routing has the same checksum in both.
 
 ``signoff run signoff/gherla_epq.toml --release`` ran with its own ``--out``
 from a clone of a019497 beside the sign-off lock, with ``build/`` linked to
 release-6's build folder and ``runs/signoff.csv`` as release-6's
-``--record`` had written it (``excerpts/release-6/release.txt``). @RELEASE@
+``--record`` had written it (``excerpts/release-6/release.txt``). It gave ``SIGNOFF PASS gherla_epq: 30 passed`` in 3,292 s. It was not
+run again on release-7's folder, whose files are the same.
 
 What changed
 ------------

@@ -11,11 +11,17 @@ reduced M1-M7 metal stack.
 
 ![Routed block (release-6), flops coloured by unit, other cells grey, SRAMs in blue, pins in orange, spare-cell clusters in black](runs/layout-route.png)
 
-The block is **signed off** at release 1.4 (tag `v1.4`, commit a019497):
-run release-6 was `make signoff SIGNOFF_ARGS=--record` from a clean clone
-with an empty build folder and an empty `HOME` at 12 threads, and gave
-SIGNOFF PASS with 28 checks passing; `signoff run --release` passed as well
-(@RELEASE@). Release 1.4 keeps the v1.3 interface: the pins, macros, rows and
+The block is **signed off** at release 1.4 (tag `v1.4`, commit a019497).
+Run release-6, `make signoff SIGNOFF_ARGS=--record` from a clean clone with an
+empty build folder and an empty `HOME` at 12 threads, gave SIGNOFF PASS with
+28 checks passing, and `signoff run --release` passed 30 (lock, frozen and
+record included). It ran in two parts: the first call stopped in the ECO
+stage on a fault of `flow/eco.tcl`, fixed in a019497, and the second call
+redid the ECO and everything after it. Run release-7 then built the same commit in one uninterrupted call from
+another clean clone: SIGNOFF PASS with 28 checks, the same final database,
+DEF and netlist byte for byte, the same GDS apart from its dates, and the
+same sign-off figures but the RTL simulation time (`runs/release-6.rst`).
+Release 1.4 keeps the v1.3 interface: the pins, macros, rows and
 outline come from a committed pin plan of release 1.3, and sign-off's frozen
 check holds ports, pins, pin order and outline to it. It recovers power: 88.7
 mW at TT on the workload against 96.3 mW in release 1.3, by clock gates in
@@ -50,7 +56,7 @@ Figures are those of run release-6 (commit a019497), from its
 | Slew, capacitance and fanout, Liberty limits (sign-off) | none over | none over in either mode | a019497, release-6 |
 | Routing | no overflow, no violation | overflow 0 (14.98% usage), M2 to M7 only; 0 router violations | a019497, release-6 |
 | LVS (sign-off) | pass | 7 of 7 items pass | a019497, release-6 |
-| DRC (sign-off, kit deck on sampled windows) | no marker beyond a stock block's | 0 (98 of 486 windows); @DRC@ | a019497, release-6 |
+| DRC (sign-off, kit deck on sampled windows) | no marker beyond a stock block's | 0 (98 of 486 windows); 0 on every draw of seeds 1 to 6, 231 windows in all (`runs/drc-coverage-2.rst`) | a019497, release-6 |
 | Supply pins of every cell on their net (sign-off grid) | all | all (7 of 7 items) | a019497, release-6 |
 | Static IR drop per rail (sign-off) | <= 3% | VDD 2.15%, VSS 2.62% | a019497, release-6 |
 | Power (sign-off, workload at TT) | <= 90.9 mW | 88.7 mW: SRAMs 69.4 (44.0 of it specified), clock 4.6, sequential 6.0, combinational 8.6 | a019497, release-6 |
@@ -127,12 +133,12 @@ release on the v1.3 interface, which the chip has already integrated.
 | tile_cycles, latency | 514, 9 | 514, 9 |
 | placed instances, utilization | 49,571, 54.55% | 49,899, 54.44% |
 | spares, reach worst / 95th percentile | 862, 27.3 / 14.2 um | 876, 24.0 / 13.9 um |
-| build wall time | 8,015 s | @WALL@ |
+| build wall time | 8,015 s | 12,688 s (release-7, one call beside release-6 and other runs; release-6 took 4,066 s to the ECO alone) |
 
 | Step | Verdict |
 |---|---|
-| `make signoff SIGNOFF_ARGS=--record` of the base | @ONECALL@ |
-| `signoff run ... --release` (own `--out`, on a clone beside the sign-off lock) | @RELEASE2@ |
+| `make signoff SIGNOFF_ARGS=--record` of the base, release-6 (two calls) and release-7 (one call, clean clone, empty build folder and `HOME`) | SIGNOFF PASS, 28 checks passed, in both; own checks all pass except the clock report, so make exits non-zero on that alone (`runs/release-6.rst`) |
+| `signoff run ... --release` (own `--out`, on a clone of a019497 beside the sign-off lock, release-6's build) | SIGNOFF PASS, 30 checks passed, lock, frozen and record included (`runs/excerpts/release-6/release.txt`) |
 | Trial metal ECO on the v1.4 base (trial-3, not released) | @TRIAL2@ |
 
 Open at 1.4:
@@ -146,7 +152,7 @@ Open at 1.4:
 - The power figures rest on the bench's one workload, in which the coder
   never stalls. The SRAM power is Liberty's and the specified figure per
   macro, so it is an estimate.
-- @DRCOPEN@
+- DRC: seeds 1 to 6 of run drc-coverage were drawn on this layout, 231 of 486 windows; seeds 7 to 10 @DRC710@, and 255 windows were never drawn.
 
 ## Release 1.3
 
