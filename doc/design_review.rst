@@ -307,7 +307,9 @@ release 1.4.
      - Each partner drives a net of its own without loads, and a revision
        swaps the nets of the two ties.
      - the trial's metal ECO on the release build, sign-off's frozen figures
-     - @P4@
+     - open: on release-6 the stage's own comparison counts no cell added,
+       but the trial has no passing sign-off (routing), so sign-off's frozen
+       figures were not kept (``runs/trial-3.rst``)
    * - P5
      - low
      - Eight logic cells of one pin channel lie 25.3 to 27.3 um from a spare

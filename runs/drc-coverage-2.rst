@@ -32,4 +32,4 @@ checked at least once (276 on release 1.2's layout after eleven draws). The
 windows never drawn are listed in ``excerpts/drc-coverage-2/coverage.txt``;
 the deck has not checked them on this layout.
 
-Not done: @DRCNOT@
+Not done: seeds 7 to 10 were still running at 70 of 98 windows (seed 7) when this record was written, and are not counted.

@@ -38,7 +38,7 @@ power-1        e4d47bc   clock tree      +1.5    0      +5.8  \-        \-     \
 release-6      a019497   sign-off        +15.3   0      +4.0  0         0      5631  release-6.rst
 release-7      a019497   sign-off        +15.3   0      +4.0  0         0      5631  release-6.rst
 drc-coverage-2 a019497   DRC, 6 seeds    \-      \-     \-    \-        0      \-    drc-coverage-2.rst
-trial-3        @T3@
+trial-3        a1126ca   metal ECO       \-      \-     \-    \-        \-     \-    trial-3.rst
 =============  ========  ==============  ======  =====  ====  ========  =====  ====  ===================
 
 Runs 1 to 4 used RTL that was still changing and was not committed at the

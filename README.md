@@ -74,7 +74,7 @@ Figures are those of run release-6 (commit a019497), from its
 | Bench, coverage, mutants, equivalence, gate-level simulation | pass | all pass (lines 99.1%, branches 99.1%, mutants 96.7%, control 85.0%) | a019497, release-6 |
 | Scan shift through every chain of the final netlist | pass | 8 chains (775 x5, 774 x2, 90); the spare flops on none | a019497, release-6, `make scan-sim` |
 | Control outputs known after reset (Icarus, four-state) | no X or Z | none; `ID` reads 0x45505101 | a019497, release-6, `make four-state` |
-| Metal-only ECO of a trial change on the base (sign-off of the ECO build) | SIGNOFF PASS, base layers frozen, no cell added | @TRIAL@ | a019497, trial-3 |
+| Metal-only ECO of a trial change on the base (sign-off of the ECO build) | SIGNOFF PASS, base layers frozen, no cell added | not passed: the ECO stage carried the change (cells added 0, 0 differences on 42,663 unchanged nets) but sign-off failed routing on one M3 corner spacing marker of a new net; with a new routing check after the splice the stage stopped after three mappings (`runs/trial-3.rst`) | a1126ca, trial-3 (miss) |
 
 Open items stand in `signoff/pending`. Each run is listed in `runs/index.rst`
 with its record. The SRAM timing and power rest on typical-only views, so the
@@ -139,10 +139,15 @@ release on the v1.3 interface, which the chip has already integrated.
 |---|---|
 | `make signoff SIGNOFF_ARGS=--record` of the base, release-6 (two calls) and release-7 (one call, clean clone, empty build folder and `HOME`) | SIGNOFF PASS, 28 checks passed, in both; own checks all pass except the clock report, so make exits non-zero on that alone (`runs/release-6.rst`) |
 | `signoff run ... --release` (own `--out`, on a clone of a019497 beside the sign-off lock, release-6's build) | SIGNOFF PASS, 30 checks passed, lock, frozen and record included (`runs/excerpts/release-6/release.txt`) |
-| Trial metal ECO on the v1.4 base (trial-3, not released) | @TRIAL2@ |
+| Trial metal ECO on the v1.4 base (trial-3, not released) | not signed off: sign-off failed routing on one marker; the stage with its new routing check stopped after three mappings (`runs/trial-3.rst`) |
 
 Open at 1.4:
 
+- The metal-only ECO trial on the v1.4 base has no passing sign-off
+  (`runs/trial-3.rst`). The stage's scratch router saw the held nets as
+  special shapes and left a corner spacing marker that sign-off found; the
+  new routing check after the splice catches such markers, but the stage ran
+  out of mapping attempts on this base.
 - The plan's clock targets: register skew 87.4 ps at SS against 30 ps and 11
   SRAM clock leads outside 40 to 60 ps. The leaf sizing did not move them
   much (83.3 ps and 11 leads in release-5). No new attempt was made.
@@ -152,7 +157,7 @@ Open at 1.4:
 - The power figures rest on the bench's one workload, in which the coder
   never stalls. The SRAM power is Liberty's and the specified figure per
   macro, so it is an estimate.
-- DRC: seeds 1 to 6 of run drc-coverage were drawn on this layout, 231 of 486 windows; seeds 7 to 10 @DRC710@, and 255 windows were never drawn.
+- DRC: seeds 1 to 6 of run drc-coverage were drawn on this layout, 231 of 486 windows; seeds 7 to 10 were not finished before this release was recorded, and 255 windows were never drawn.
 
 ## Release 1.3
 
