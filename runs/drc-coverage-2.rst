@@ -24,12 +24,15 @@ seed3      3     98       15           191      161,374                     4,06
 seed4      4     98       12           203      160,811                     2,707
 seed5      5     98       18           221      160,645                     2,712
 seed6      6     98       10           231      161,212                     2,755
+seed7      7     98       10           241      162,382                     2,540
+seed8      8     98       11           252      159,084                     2,456
+seed9      9     98       12           264      163,264                     2,455
 =========  ====  =======  ===========  =======  ==========================  =============
 
 Every draw passed with ``drc_violations`` 0, so no marker beyond the rules
-that stock blocks break too called for a fix. 231 of the 486 windows were
+that stock blocks break too called for a fix. 264 of the 486 windows were
 checked at least once (276 on release 1.2's layout after eleven draws). The
 windows never drawn are listed in ``excerpts/drc-coverage-2/coverage.txt``;
 the deck has not checked them on this layout.
 
-Not done: seeds 7 to 10 were still running at 70 of 98 windows (seed 7) when this record was written, and are not counted.
+Not done: seed 10 was still running when this record was written and is not counted, so 222 windows were never drawn on this layout.

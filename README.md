@@ -56,7 +56,7 @@ Figures are those of run release-6 (commit a019497), from its
 | Slew, capacitance and fanout, Liberty limits (sign-off) | none over | none over in either mode | a019497, release-6 |
 | Routing | no overflow, no violation | overflow 0 (14.98% usage), M2 to M7 only; 0 router violations | a019497, release-6 |
 | LVS (sign-off) | pass | 7 of 7 items pass | a019497, release-6 |
-| DRC (sign-off, kit deck on sampled windows) | no marker beyond a stock block's | 0 (98 of 486 windows); 0 on every draw of seeds 1 to 6, 231 windows in all (`runs/drc-coverage-2.rst`) | a019497, release-6 |
+| DRC (sign-off, kit deck on sampled windows) | no marker beyond a stock block's | 0 (98 of 486 windows); 0 on every draw of seeds 1 to 9, 264 windows in all (`runs/drc-coverage-2.rst`) | a019497, release-6 |
 | Supply pins of every cell on their net (sign-off grid) | all | all (7 of 7 items) | a019497, release-6 |
 | Static IR drop per rail (sign-off) | <= 3% | VDD 2.15%, VSS 2.62% | a019497, release-6 |
 | Power (sign-off, workload at TT) | <= 90.9 mW | 88.7 mW: SRAMs 69.4 (44.0 of it specified), clock 4.6, sequential 6.0, combinational 8.6 | a019497, release-6 |
@@ -157,7 +157,7 @@ Open at 1.4:
 - The power figures rest on the bench's one workload, in which the coder
   never stalls. The SRAM power is Liberty's and the specified figure per
   macro, so it is an estimate.
-- DRC: seeds 1 to 6 of run drc-coverage were drawn on this layout, 231 of 486 windows; seeds 7 to 10 were not finished before this release was recorded, and 255 windows were never drawn.
+- DRC: seeds 1 to 9 of run drc-coverage were drawn on this layout, 264 of 486 windows with release-6's own draw; seed 10 was not finished before this release was recorded, and 222 windows were never drawn.
 
 ## Release 1.3
 
