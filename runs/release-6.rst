@@ -36,7 +36,7 @@ run again on release-7's folder, whose files are the same.
 What changed
 ------------
 
-- RTL: five clock gates (plan, section Power). The staging registers of the
+- RTL: four clock gates (plan, section Power). The staging registers of the
   register file, and the context multipliers' operands and products, which
   now hold through pass one. Synthesis gave 33,154 cells with 41 clock gates
   (33,151 and 37 in release-5).

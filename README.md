@@ -32,7 +32,7 @@ plan's own clock targets, not sign-off limits; the attempts on them are
 listed below and in `signoff/pending`.
 
 The RTL is frozen at the RTL of commit 08d1d64, apart from the version byte of
-`ID` (release 1.3) and five clock gates (release 1.4) whose reason is the
+`ID` (release 1.3) and four clock gates (release 1.4) whose reason is the
 workload's power report (`doc/plan.rst`, section Power). Synthesis now gives
 33,154 standard cells and 19 SRAMs of 19,132.2 um2. The scan netlist of the
 freeze fixed the core at 262.44 x 174.96 um and the die at 268.92 x 179.28 um
