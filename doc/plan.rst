@@ -782,7 +782,7 @@ The clock tree's leaf buffers drove 2/3 of its power. The tree builder and
 the leaf step used BUFx12f for clusters of at most 16 registers, so the tree
 stage now sets every buffer that drives registers to BUFx4 and lets the slew
 repair grow those over 60 ps at SS. Making the buffers above them BUFx8 as
-well saved another 0.33 mW on release-5's placement but added 20 ps of
+well saved another 0.33 mW on release-5's placement but added 9 ps of
 insertion and 13 ps of setup loss before repair, so they keep the tree
 builder's cell.
 
