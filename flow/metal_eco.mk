@@ -37,22 +37,31 @@ $(ECO_BUILD)/metal_eco.hash: $(PLATFORM_BUILD)/asap7.hash FORCE
 # carried leaves no database behind. The four sessions map and reconnect,
 # route the changed nets in a scratch design, splice them into the patched
 # design and compare it with the base, and write the DEF and netlist. When
-# the router or the routing check after the splice leaves violations at spare
-# cells, the mapping runs again without them, up to ECO_ATTEMPTS times.
-ECO_ATTEMPTS ?= 3
+# the routing check after the splice finds markers on changed nets, the
+# changed nets are routed again with those spots as keep-outs and the same
+# mapping. When the router itself leaves violations at spare cells, the
+# mapping runs again without them. Both count as attempts, up to
+# ECO_ATTEMPTS.
+ECO_ATTEMPTS ?= 5
 
 $(ECO_FINAL).odb: SHELL := /bin/bash
 $(ECO_FINAL).odb: .SHELLFLAGS := -o pipefail -c
 $(ECO_FINAL).odb: $(ECO_BUILD)/metal_eco.hash | $(PLATFORM_BUILD)/asap7.done
 	rm -rf $(ECO_WORK) $(ECO_FINAL).* $(ECO_BUILD)/views $(ECO_BUILD)/klayout.lyt $(ECO_BUILD)/logs/metal_eco*.log
 	mkdir -p $(ECO_WORK) $(ECO_BUILD)/logs
+	map=1; \
 	for attempt in $$(seq $(ECO_ATTEMPTS)); do \
-		$(call ECO_RUN,metal_eco) || exit 1; \
-		rm -f $(ECO_WORK)/blocked_spares.txt; \
+		if [ $$map -eq 1 ]; then $(call ECO_RUN,metal_eco) || exit 1; fi; \
+		rm -f $(ECO_WORK)/blocked_spares.txt $(ECO_WORK)/keepouts_new.txt; \
 		$(call ECO_RUN,metal_eco_route) && $(call ECO_RUN,metal_eco_splice) && break; \
-		if [ $$attempt -eq $(ECO_ATTEMPTS) ] || [ ! -s $(ECO_WORK)/blocked_spares.txt ]; then exit 1; fi; \
-		cat $(ECO_WORK)/blocked_spares.txt >> $(ECO_WORK)/excluded_spares.txt; \
-		echo "metal ECO: attempt $$((attempt + 1)) without $$(tr '\n' ' ' < $(ECO_WORK)/blocked_spares.txt)"; \
+		if [ $$attempt -eq $(ECO_ATTEMPTS) ]; then echo "metal ECO: no clean routing in $(ECO_ATTEMPTS) attempts"; exit 1; fi; \
+		if [ -s $(ECO_WORK)/keepouts_new.txt ]; then \
+			map=0; cat $(ECO_WORK)/keepouts_new.txt >> $(ECO_WORK)/keepouts.txt; \
+			echo "metal ECO: attempt $$((attempt + 1)) with $$(wc -l < $(ECO_WORK)/keepouts.txt) routing keep-outs"; \
+		elif [ -s $(ECO_WORK)/blocked_spares.txt ]; then \
+			map=1; cat $(ECO_WORK)/blocked_spares.txt >> $(ECO_WORK)/excluded_spares.txt; \
+			echo "metal ECO: attempt $$((attempt + 1)) without $$(tr '\n' ' ' < $(ECO_WORK)/blocked_spares.txt)"; \
+		else exit 1; fi; \
 	done
 	cp $(basename $(ECO_BASE)).lef $(ECO_FINAL).lef
 	$(call ECO_RUN,metal_eco_finish,FLOW_INPUT=$(ECO_WORK)/spliced.odb FLOW_OUTPUT=$@)

@@ -57,6 +57,34 @@ foreach net [$block getNets] {
 }
 puts "metal ECO: $held nets held with $held_shapes shapes, [dict size $changed] nets to route"
 
+# KEEP-OUTS
+# Spots where the routing check after an earlier splice found a marker on a
+# changed net (flow/metal_eco_splice.tcl) become obstructions on their layer,
+# grown to at least the layer's width, so that the changed wires keep their
+# spacing from them. The obstructions stay in the scratch design: only the
+# changed nets' wiring is spliced.
+set keepouts 0
+if {[file exists $work/keepouts.txt]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set list_file [open $work/keepouts.txt]
+  foreach line [split [string trim [read $list_file]] "\n"] {
+    if {[llength $line] != 5 || ![string is double -strict [lindex $line 1]]} {
+      stop "keep-out line not understood: $line"
+    }
+    lassign $line name x0 y0 x1 y1
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+      stop "keep-out on $name, which is no routing layer"
+    }
+    set grow [expr {max(0, ([$layer getWidth] - min(round(($x1 - $x0) * $dbu), round(($y1 - $y0) * $dbu))) / 2)}]
+    odb::dbObstruction_create $block $layer [expr {round($x0 * $dbu) - $grow}] [expr {round($y0 * $dbu) - $grow}] \
+      [expr {round($x1 * $dbu) + $grow}] [expr {round($y1 * $dbu) + $grow}]
+    incr keepouts
+  }
+  close $list_file
+}
+puts "metal ECO: $keepouts routing keep-outs from earlier routing checks"
+
 # ROUTING OF THE CHANGED NETS
 # Layers as in the flow's own routing stages.
 set_routing_layers -signal M2-M7 -clock M4-M7

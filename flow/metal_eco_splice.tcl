@@ -248,12 +248,16 @@ if {[llength $open_nets] > 0} {
 
 # ROUTING CHECK
 # The router of the scratch design saw the held nets only as special shapes,
-# and on release-6's base it left an M3 corner spacing marker against one of
-# them that sign-off's routing check found. The router's checker therefore
-# runs again here over the changed nets with every net a normal one. A marker
-# that names a changed net blocks the spares on that net, so that the stage
-# maps again without them. Markers on unchanged nets alone are left to
-# sign-off, since the checker also reports false ones at the edges of its box.
+# and it does not hold M3's corner spacing against them: on release-6's base
+# it left such markers between changed and held nets, which sign-off's
+# routing check found. The router's checker therefore runs again here over
+# the changed nets with every net a normal one. Each marker that names a
+# changed net becomes a routing keep-out on its layer (keepouts_new.txt,
+# layer and box in um), and make routes the scratch design again with the
+# keep-outs as obstructions, so that the changed wire keeps its spacing from
+# the spot. The mapping of spares stays. Markers on unchanged nets alone are
+# left to sign-off, since the checker also reports false ones at the edges of
+# its box.
 set margin [expr {10 * $dbu}]
 set check_box {}
 foreach name $rerouted {
@@ -273,32 +277,45 @@ foreach name $rerouted {
 }
 if {$check_box ne ""} {
   drt::check_drc -box $check_box -output_file $work/splice_drc.rpt
-  set blocked [dict create]
-  set markers 0
   set report_file [open $work/splice_drc.rpt]
-  while {[gets $report_file line] >= 0} {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      continue
-    }
-    set hit 0
-    foreach source $sources {
-      if {[regexp {^net:(.+)$} $source -> name] && [dict exists $changed $name]} {
-        set hit 1
-        foreach iterm [[$block findNet $name] getITerms] {
-          if {[string match spare_* [[$iterm getInst] getName]]} {
-            dict set blocked [[$iterm getInst] getName] 1
-          }
+  set lines [split [read $report_file] "\n"]
+  close $report_file
+  # A marker is three lines: its type, its sources and its box with layer.
+  set markers {}
+  set type ""
+  set sources ""
+  foreach line $lines {
+    if {[regexp {^\s*violation type:\s*(.+?)\s*$} $line -> type]} {
+      set sources ""
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line \
+                 -> x0 y0 x1 y1 layer]} {
+      if {$type eq ""} {
+        stop "the routing check's report has a box without a type ($work/splice_drc.rpt)"
+      }
+      set names {}
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name] && [dict exists $changed $name]} {
+          lappend names $name
         }
       }
+      if {[llength $names] > 0} {
+        lappend markers [list $type $layer $x0 $y0 $x1 $y1 $names]
+      }
+      set type ""
+    } elseif {[string trim $line] ne ""} {
+      stop "the routing check's report has a line that is not understood: $line"
     }
-    incr markers $hit
   }
-  close $report_file
-  if {$markers > 0} {
-    set list_file [open $work/blocked_spares.txt w]
-    puts -nonewline $list_file [join [lmap name [dict keys $blocked] {string cat $name "\n"}] ""]
-    close $list_file
-    stop "the routing check found $markers markers on changed nets, at [join [dict keys $blocked] {, }] ($work/splice_drc.rpt)"
+  if {[llength $markers] > 0} {
+    set keepouts [open $work/keepouts_new.txt w]
+    foreach marker $markers {
+      lassign $marker type layer x0 y0 x1 y1 names
+      puts "metal ECO: routing check marker $type on $layer ($x0 $y0) - ($x1 $y1), [join $names {, }]"
+      puts $keepouts "$layer $x0 $y0 $x1 $y1"
+    }
+    close $keepouts
+    stop "the routing check found [llength $markers] markers on changed nets ($work/splice_drc.rpt)"
   }
   puts "metal ECO: routing check over the changed nets, 0 markers on them"
 }
