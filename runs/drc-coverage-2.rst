@@ -11,8 +11,8 @@ and whose GDS equals release-7's apart from its dates
 Each draw was ``signoff run signoff/gherla_epq.toml --only drc --seed N -j 3
 --out DIR/seedN`` from release-6's checkout, at nice 19, three at a time and
 beside the release-7 build, the release check and the trial, so the times
-are long. ``scripts/drc_windows.py`` places each window clip on the 27 x 18
-grid, as in drc-coverage.
+are long (seed 10 as told below). ``scripts/drc_windows.py`` places each
+window clip on the 27 x 18 grid, as in drc-coverage.
 
 =========  ====  =======  ===========  =======  ==========================  =============
 Draw       Seed  Windows  New windows  Covered  Stock markers (not judged)  Seconds (drc)
@@ -27,12 +27,17 @@ seed6      6     98       10           231      161,212                     2,75
 seed7      7     98       10           241      162,382                     2,540
 seed8      8     98       11           252      159,084                     2,456
 seed9      9     98       12           264      163,264                     2,455
+seed10     10    98       9            273      160,725                     1,557
 =========  ====  =======  ===========  =======  ==========================  =============
 
 Every draw passed with ``drc_violations`` 0, so no marker beyond the rules
-that stock blocks break too called for a fix. 264 of the 486 windows were
+that stock blocks break too called for a fix. 273 of the 486 windows were
 checked at least once (276 on release 1.2's layout after eleven draws). The
 windows never drawn are listed in ``excerpts/drc-coverage-2/coverage.txt``;
 the deck has not checked them on this layout.
 
-Not done: seed 10 was still running when this record was written and is not counted, so 222 windows were never drawn on this layout.
+Seed 10 was drawn after the release had been recorded (2026-12-26, from
+22:22 UTC), with ``-j 4`` at normal priority beside the trial-4 ECO stage and the
+``--release`` check of release-7; it is counted above.
+
+Not done: 213 windows were never drawn on this layout.
