@@ -30,8 +30,13 @@ detailed routing has the same checksum in both.
 ``signoff run signoff/gherla_epq.toml --release`` ran with its own ``--out``
 from a clone of a019497 beside the sign-off lock, with ``build/`` linked to
 release-6's build folder and ``runs/signoff.csv`` as release-6's
-``--record`` had written it (``excerpts/release-6/release.txt``). It gave ``SIGNOFF PASS gherla_epq: 30 passed`` in 3,292 s. It was not
-run again on release-7's folder, whose files are the same.
+``--record`` had written it (``excerpts/release-6/release.txt``). It gave
+``SIGNOFF PASS gherla_epq: 30 passed`` in 3,292 s. The same check ran
+afterwards on release-7's own build folder, from another clone of a019497
+beside the lock with ``runs/signoff.csv`` as release-7's ``--record`` had
+written it (``-j 3``, nice 5, beside the trial-4 ECO and its sign-off): it
+gave ``SIGNOFF PASS gherla_epq: 30 passed`` in 4,059 s, with the same checks,
+item counts and figures (``excerpts/release-6/release7_release.txt``).
 
 What changed
 ------------

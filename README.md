@@ -15,7 +15,7 @@ The block is **signed off** at release 1.4 (tag `v1.4`, commit a019497).
 Run release-6, `make signoff SIGNOFF_ARGS=--record` from a clean clone with an
 empty build folder and an empty `HOME` at 12 threads, gave SIGNOFF PASS with
 28 checks passing, and `signoff run --release` passed 30 (lock, frozen and
-record included). It ran in two parts: the first call stopped in the ECO
+record included) on its build and on release-7's. It ran in two parts: the first call stopped in the ECO
 stage on a fault of `flow/eco.tcl`, fixed in a019497, and the second call
 redid the ECO and everything after it. Run release-7 then built the same commit in one uninterrupted call from
 another clean clone: SIGNOFF PASS with 28 checks, the same final database,
@@ -138,7 +138,7 @@ release on the v1.3 interface, which the chip has already integrated.
 | Step | Verdict |
 |---|---|
 | `make signoff SIGNOFF_ARGS=--record` of the base, release-6 (two calls) and release-7 (one call, clean clone, empty build folder and `HOME`) | SIGNOFF PASS, 28 checks passed, in both; own checks all pass except the clock report, so make exits non-zero on that alone (`runs/release-6.rst`) |
-| `signoff run ... --release` (own `--out`, on a clone of a019497 beside the sign-off lock, release-6's build) | SIGNOFF PASS, 30 checks passed, lock, frozen and record included (`runs/excerpts/release-6/release.txt`) |
+| `signoff run ... --release` (own `--out`, on clones of a019497 beside the sign-off lock, on release-6's build and on release-7's) | SIGNOFF PASS, 30 checks passed, lock, frozen and record included, on both (`runs/excerpts/release-6/release.txt`, `release7_release.txt`) |
 | Trial metal ECO on the v1.4 base (trial-3, not released) | not signed off: sign-off failed routing on one marker; the stage with its new routing check stopped after three mappings (`runs/trial-3.rst`) |
 
 Open at 1.4:
