@@ -18,16 +18,16 @@ gherla_epq,wire_length_um,393900
 gherla_epq_trial,bench_tile_cycles,514
 gherla_epq_trial,bench_traffic_end_ns,158101
 gherla_epq_trial,bench_traffic_start_ns,153810
-gherla_epq_trial,cell_area_um2,5682.99
+gherla_epq_trial,cell_area_um2,5631.15
 gherla_epq_trial,core_area_um2,45916.5
 gherla_epq_trial,die_area_um2,48212
 gherla_epq_trial,excepted_endpoints,324
 gherla_epq_trial,exceptions,30
-gherla_epq_trial,hold_slack_ns,0.004103
+gherla_epq_trial,hold_slack_ns,0.004037
 gherla_epq_trial,max_delays_ns,0.909
 gherla_epq_trial,period_ns,0.909
-gherla_epq_trial,power_mw,96.3188
-gherla_epq_trial,setup_slack_ns,0.011413
-gherla_epq_trial,synth_cells,33277
-gherla_epq_trial,timed_endpoints,26816
-gherla_epq_trial,wire_length_um,398585
+gherla_epq_trial,power_mw,88.6979
+gherla_epq_trial,setup_slack_ns,0.015285
+gherla_epq_trial,synth_cells,33268
+gherla_epq_trial,timed_endpoints,26824
+gherla_epq_trial,wire_length_um,394312
