@@ -307,9 +307,10 @@ release 1.4.
      - Each partner drives a net of its own without loads, and a revision
        swaps the nets of the two ties.
      - the trial's metal ECO on the release build, sign-off's frozen figures
-     - open: on release-6 the stage's own comparison counts no cell added,
-       but the trial has no passing sign-off (routing), so sign-off's frozen
-       figures were not kept (``runs/trial-3.rst``)
+     - closed: trial-4 on release-6's base, SIGNOFF PASS with frozen 6 of 6,
+       cells added 0, removed 0, moved 0, resized 0, nets rerouted 31
+       (``runs/trial-4.rst``; trial-3 had failed sign-off's routing check,
+       ``runs/trial-3.rst``)
    * - P5
      - low
      - Eight logic cells of one pin channel lie 25.3 to 27.3 um from a spare

@@ -827,12 +827,14 @@ Sign-off judges the revision through ``signoff/gherla_epq_trial.toml``: its
 base's database, and ``equiv`` proves the netlist against the changed RTL
 resynthesised. A revision must also move the version byte, so that software
 reads it from ``ID[7:0]``. Run trial-1 qualified the stage on a trial change
-on release 1.3 (``runs/trial-1.rst``). On release 1.4 the same change has no
-passing sign-off yet: the ECO build failed sign-off's routing check on one
-corner spacing marker of a new net, and with the routing check that the
-stage now runs after the splice it stopped after three mappings
-(``runs/trial-3.rst``). A metal revision of release 1.4 is therefore not yet
-qualified.
+on release 1.3 (``runs/trial-1.rst``). On release 1.4 the same change
+passed its sign-off in run trial-4 (``runs/trial-4.rst``): base layers,
+placement, ports, pins, pin order and outline unchanged, no cell added,
+removed, moved or resized, 31 nets routed again, and setup and hold as the
+base's within 0.5 ps. Its first ECO build, in trial-3, had failed sign-off's
+routing check on one corner spacing marker of a new net
+(``runs/trial-3.rst``); the stage now checks the routing after the splice
+and routes such a net again around the spot.
 
 Open items at hand-off
 ----------------------

@@ -37,8 +37,9 @@ trial-2        bbdb87a   metal ECO       \-      \-     \-    \-        \-     \
 power-1        e4d47bc   clock tree      +1.5    0      +5.8  \-        \-     \-    power-1.rst
 release-6      a019497   sign-off        +15.3   0      +4.0  0         0      5631  release-6.rst
 release-7      a019497   sign-off        +15.3   0      +4.0  0         0      5631  release-6.rst
-drc-coverage-2 a019497   DRC, 9 seeds    \-      \-     \-    \-        0      \-    drc-coverage-2.rst
+drc-coverage-2 a019497   DRC, 10 seeds   \-      \-     \-    \-        0      \-    drc-coverage-2.rst
 trial-3        a1126ca   metal ECO       \-      \-     \-    \-        \-     \-    trial-3.rst
+trial-4        4bfa4d4   metal ECO       +15.3   0      +4.0  0         0      5631  trial-4.rst
 =============  ========  ==============  ======  =====  ====  ========  =====  ====  ===================
 
 Runs 1 to 4 used RTL that was still changing and was not committed at the
@@ -86,3 +87,6 @@ release-5's placement of the logic. trial-2 is trial-1's change list on a
 copy of release-5's final database in which the revision partners have
 their own nets without loads; only its frozen and structure checks were
 run.
+trial-3 and trial-4 carry trial-1's change onto release-6's final database
+(release 1.4); trial-3 failed sign-off's routing check, and trial-4, with
+the stage's keep-out route, passed it.

@@ -58,3 +58,7 @@ checker also reports false markers near the edge of its box; a fourth
 mapping, or a routing check that leaves out markers at the box edge, was not
 tried. A trial script should also not call ``metal-eco-views`` after a
 stopped stage.
+
+Run trial-4 (``trial-4.rst``) carried the same change with the routing
+check's markers turned into keep-outs for a new route of the same mapping,
+and passed its sign-off.

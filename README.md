@@ -29,7 +29,10 @@ the RTL and smaller leaf clock buffers. Every own check passes except the
 clock report: register skew is 87.4 ps at SS against the plan's 30 ps, and
 11 of 19 SRAM clock leads lie outside the plan's 40 to 60 ps. These are the
 plan's own clock targets, not sign-off limits; the attempts on them are
-listed below and in `signoff/pending`.
+listed below and in `signoff/pending`. A metal-only revision of this base
+was qualified by a trial change: run trial-4 (commit 4bfa4d4, which changed
+the ECO stage alone) passed its sign-off with the base layers frozen and no
+cell added (`runs/trial-4.rst`).
 
 The RTL is frozen at the RTL of commit 08d1d64, apart from the version byte of
 `ID` (release 1.3) and four clock gates (release 1.4) whose reason is the
@@ -56,7 +59,7 @@ Figures are those of run release-6 (commit a019497), from its
 | Slew, capacitance and fanout, Liberty limits (sign-off) | none over | none over in either mode | a019497, release-6 |
 | Routing | no overflow, no violation | overflow 0 (14.98% usage), M2 to M7 only; 0 router violations | a019497, release-6 |
 | LVS (sign-off) | pass | 7 of 7 items pass | a019497, release-6 |
-| DRC (sign-off, kit deck on sampled windows) | no marker beyond a stock block's | 0 (98 of 486 windows); 0 on every draw of seeds 1 to 9, 264 windows in all (`runs/drc-coverage-2.rst`) | a019497, release-6 |
+| DRC (sign-off, kit deck on sampled windows) | no marker beyond a stock block's | 0 (98 of 486 windows); 0 on every draw of seeds 1 to 10, 273 windows in all (`runs/drc-coverage-2.rst`) | a019497, release-6 and drc-coverage-2 |
 | Supply pins of every cell on their net (sign-off grid) | all | all (7 of 7 items) | a019497, release-6 |
 | Static IR drop per rail (sign-off) | <= 3% | VDD 2.15%, VSS 2.62% | a019497, release-6 |
 | Power (sign-off, workload at TT) | <= 90.9 mW | 88.7 mW: SRAMs 69.4 (44.0 of it specified), clock 4.6, sequential 6.0, combinational 8.6 | a019497, release-6 |
@@ -74,7 +77,7 @@ Figures are those of run release-6 (commit a019497), from its
 | Bench, coverage, mutants, equivalence, gate-level simulation | pass | all pass (lines 99.1%, branches 99.1%, mutants 96.7%, control 85.0%) | a019497, release-6 |
 | Scan shift through every chain of the final netlist | pass | 8 chains (775 x5, 774 x2, 90); the spare flops on none | a019497, release-6, `make scan-sim` |
 | Control outputs known after reset (Icarus, four-state) | no X or Z | none; `ID` reads 0x45505101 | a019497, release-6, `make four-state` |
-| Metal-only ECO of a trial change on the base (sign-off of the ECO build) | SIGNOFF PASS, base layers frozen, no cell added | not passed: the ECO stage carried the change (cells added 0, 0 differences on 42,663 unchanged nets) but sign-off failed routing on one M3 corner spacing marker of a new net; with a new routing check after the splice the stage stopped after three mappings (`runs/trial-3.rst`) | a1126ca, trial-3 (miss) |
+| Metal-only ECO of a trial change on the base (sign-off of the ECO build) | SIGNOFF PASS, base layers frozen, no cell added | SIGNOFF PASS, 28 checks; frozen 6 of 6, cells added 0, removed 0, moved 0, resized 0, nets rerouted 31; `equiv` against the trial RTL; setup +15.3 ps and hold +4.0 ps as the base (`runs/trial-4.rst`) | 4bfa4d4 on release-6's base, trial-4 |
 
 Open items stand in `signoff/pending`. Each run is listed in `runs/index.rst`
 with its record. The SRAM timing and power rest on typical-only views, so the
@@ -140,14 +143,15 @@ release on the v1.3 interface, which the chip has already integrated.
 | `make signoff SIGNOFF_ARGS=--record` of the base, release-6 (two calls) and release-7 (one call, clean clone, empty build folder and `HOME`) | SIGNOFF PASS, 28 checks passed, in both; own checks all pass except the clock report, so make exits non-zero on that alone (`runs/release-6.rst`) |
 | `signoff run ... --release` (own `--out`, on clones of a019497 beside the sign-off lock, on release-6's build and on release-7's) | SIGNOFF PASS, 30 checks passed, lock, frozen and record included, on both (`runs/excerpts/release-6/release.txt`, `release7_release.txt`) |
 | Trial metal ECO on the v1.4 base (trial-3, not released) | not signed off: sign-off failed routing on one marker; the stage with its new routing check stopped after three mappings (`runs/trial-3.rst`) |
+| Trial metal ECO on the v1.4 base (trial-4, commit 4bfa4d4, not released): stage 1,463 s, views 361 s | SIGNOFF PASS, 28 checks passed, with `[frozen]` on the base (cells added 0, nets rerouted 31) and `equiv` against the trial RTL; the routing-check marker of trial-3 became a keep-out for a second route of the same mapping (`runs/trial-4.rst`) |
 
 Open at 1.4:
 
-- The metal-only ECO trial on the v1.4 base has no passing sign-off
-  (`runs/trial-3.rst`). The stage's scratch router saw the held nets as
-  special shapes and left a corner spacing marker that sign-off found; the
-  new routing check after the splice catches such markers, but the stage ran
-  out of mapping attempts on this base.
+- The metal-only ECO trial passed its sign-off on the v1.4 base only after
+  a change to the stage that came after the tag (4bfa4d4, `flow/metal_eco*`
+  alone; the base's flow is unchanged). The stage's scratch router does not
+  hold M3's corner spacing against the held nets, so each such marker costs
+  another route (`runs/trial-4.rst`).
 - The plan's clock targets: register skew 87.4 ps at SS against 30 ps and 11
   SRAM clock leads outside 40 to 60 ps. The leaf sizing did not move them
   much (83.3 ps and 11 leads in release-5). No new attempt was made.
@@ -157,7 +161,9 @@ Open at 1.4:
 - The power figures rest on the bench's one workload, in which the coder
   never stalls. The SRAM power is Liberty's and the specified figure per
   macro, so it is an estimate.
-- DRC: seeds 1 to 9 of run drc-coverage were drawn on this layout, 264 of 486 windows with release-6's own draw; seed 10 was not finished before this release was recorded, and 222 windows were never drawn.
+- DRC: seeds 1 to 10 of run drc-coverage were drawn on this layout (seed 10
+  after the release was recorded), 273 of 486 windows with release-6's own
+  draw, and 213 windows were never drawn.
 
 ## Release 1.3
 
