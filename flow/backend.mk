@@ -13,6 +13,8 @@ SRAM_LEFS := $(foreach master,fakeram_256x64 fakeram_256x128 fakeram7_128x64 fak
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 FINAL := $(FLOW_BUILD)/10_final
+# The block's power feed points (flow/ir.mk); a metal ECO keeps the base's.
+FEED_POINTS ?= $(FLOW_BUILD)/reports/feed_points.txt
 
 BACKEND_TARGETS := $(addprefix $(FLOW_BUILD)/,7_cts.odb 8_groute.odb 9_route.odb 9_eco.odb 10_final.odb 10_final.gds) \
 	$(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_MODELS) $(VIEW_COMPARISONS)
@@ -177,7 +179,7 @@ check-views: views
 		--lef $(VIEW_DIR)/gherla_epq.lef --liberty $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/gherla_epq_$(corner).lib) \
 		--shift-liberty $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/gherla_epq_shift_$(corner).lib) \
 		--sdc $(VIEW_SDCS) --asynchronous core_rst_n apb_rst_n \
-		--feed-points $(FLOW_BUILD)/reports/feed_points.txt --kit-liberty $(PLATFORM_DIR)/lib/NLDM \
+		--feed-points $(FEED_POINTS) --kit-liberty $(PLATFORM_DIR)/lib/NLDM \
 		--leakage-reports $(VIEW_LEAKAGES)
 
 # PROJECT CHECKS

@@ -22,7 +22,7 @@ ECO_RUN = $(FLOW_ENV) ECO_BASE=$(ECO_BASE) ECO_CHANGES=$(ECO_CHANGES) ECO_WORK=$
 	/usr/bin/time -f "$(1): elapsed %e s, peak memory %M kB" \
 	openroad -exit -no_init -threads $(ECO_THREADS) flow/$(1).tcl 2>&1 | tee -a $(ECO_BUILD)/logs/$(1).log
 
-.PHONY: metal-eco metal-eco-views metal-eco-stop-test
+.PHONY: metal-eco metal-eco-views metal-eco-check-views metal-eco-stop-test
 
 # The view rules run in an inner make whose FLOW_BUILD is the ECO folder, and
 # there the flow's own rule for the final database stands alone.
@@ -73,6 +73,12 @@ $(ECO_FINAL).odb: $(ECO_BUILD)/metal_eco.hash | $(PLATFORM_BUILD)/asap7.done
 metal-eco-views: $(ECO_FINAL).odb
 	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) -o $(ECO_FINAL).odb \
 		VIEW_MAKE_FLAGS="-o $(ECO_FINAL).odb" views
+
+# The base's view checks on the ECO's views. The power grid is the base's, so
+# the LEF's supply pins are checked against the base's feed points.
+metal-eco-check-views: $(ECO_FINAL).odb
+	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) -o $(ECO_FINAL).odb \
+		VIEW_MAKE_FLAGS="-o $(ECO_FINAL).odb" FEED_POINTS=$(FLOW_BUILD)/reports/feed_points.txt check-views
 
 endif
 

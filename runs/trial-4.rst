@@ -149,13 +149,22 @@ nJ, IR drop 2.62% on the worse rail (as the base), wire length 394,312 um
 (base 393,900 um), router violations 0, register skew 87.8 ps at SS (base
 87.4 ps), port skew 36.0 ps (35.8 ps).
 
+Views
+-----
+
+``make metal-eco-check-views`` (added after this record's first version;
+it runs the base's ``check-views`` on the ECO folder, with the base's feed
+points, since the power grid is the base's) passed on the trial's views:
+``check_views: PASS, 0 misses`` in 182 s. The hand-off SDCs of both modes at
+all three corners gave the flow's setup and hold within 0.5 ps in a session
+of their own, and each model's leakage matched its own OpenSTA session
+within 0.02% (``excerpts/trial-4/check_views.txt``).
+
 Not done
 --------
 
 - The sign-off ran in release-6's checkout, not beside the sign-off lock, so
   its lock check was not applicable.
-- ``check-views`` was not run on the ECO's views (its feed-point list is the
-  base's, which the ECO folder does not hold).
 - The keep-out is a spot the router keeps away from; it does not make the
   scratch router check corner spacing against held nets, so each new marker
   still costs a route and a splice (about 8 minutes here).

@@ -352,7 +352,7 @@ GDS, LEF, netlist, DEF, SPEF by corner, Liberty and SDC by mode and corner), `ma
 `make ir-estimate`, `make check-slvt`, `make check-latency`,
 `make four-state`, `make clock-report`, `make check-floorplan`, `make check-views`
 `make spare-reach` (reach of the spare clusters and the spares against the
-floorplan), the metal-only ECO (`make metal-eco`, `make metal-eco-views`,
+floorplan), the metal-only ECO (`make metal-eco`, `make metal-eco-views`, `make metal-eco-check-views`,
 `make metal-eco-stop-test`, with `ECO_BASE`, `ECO_CHANGES` and `ECO_BUILD`),
 the trial change's sources, synthesis and bench (`make trial-sources`,
 `make trial-synth`, `make trial-bench`)
