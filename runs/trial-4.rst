@@ -76,6 +76,11 @@ The stage's attempts (``excerpts/trial-4/mapping.txt``):
 3. Same mapping, one keep-out: 0 router violations, 0 markers on changed
    nets, and the database was written.
 
+A second ``make metal-eco ECO_BUILD=build/trial-repeat ECO_THREADS=4`` in
+the same checkout, beside the second sign-off below, took the same three attempts
+in 1,346 s, and its final database, DEF, netlist and LEF, its keep-outs and
+its routed and result DEFs are byte for byte those of the first.
+
 Mapping
 -------
 
@@ -120,6 +125,13 @@ cells), rtl, bench (16 items, with ``drop_event``), gate-level simulation,
 slack, routing, DRC (0 beyond the stock rules), LVS, IR and crossings all
 passed.
 
+The same sign-off then ran without ``--record`` from a clone of 7545810
+beside the sign-off lock, on the same trial build and with the trial row
+that the first run had written (``-j 6``, beside the repeat of the stage
+below): ``SIGNOFF PASS gherla_epq_trial: 30 passed``, lock and record
+included, in 2,083 s, with the same figures
+(``excerpts/trial-4/signoff_lock.txt``).
+
 Frozen figures against release-6's final database: base layers, placement,
 ports, pins, pin order and outline with 0 changes; **cells added 0**,
 removed 0, resized 0, moved 0; nets rerouted 31. In trial-1 on release 1.3
@@ -163,8 +175,6 @@ within 0.02% (``excerpts/trial-4/check_views.txt``).
 Not done
 --------
 
-- The sign-off ran in release-6's checkout, not beside the sign-off lock, so
-  its lock check was not applicable.
 - The keep-out is a spot the router keeps away from; it does not make the
   scratch router check corner spacing against held nets, so each new marker
   still costs a route and a splice (about 8 minutes here).

@@ -77,7 +77,7 @@ Figures are those of run release-6 (commit a019497), from its
 | Bench, coverage, mutants, equivalence, gate-level simulation | pass | all pass (lines 99.1%, branches 99.1%, mutants 96.7%, control 85.0%) | a019497, release-6 |
 | Scan shift through every chain of the final netlist | pass | 8 chains (775 x5, 774 x2, 90); the spare flops on none | a019497, release-6, `make scan-sim` |
 | Control outputs known after reset (Icarus, four-state) | no X or Z | none; `ID` reads 0x45505101 | a019497, release-6, `make four-state` |
-| Metal-only ECO of a trial change on the base (sign-off of the ECO build) | SIGNOFF PASS, base layers frozen, no cell added | SIGNOFF PASS, 28 checks; frozen 6 of 6, cells added 0, removed 0, moved 0, resized 0, nets rerouted 31; `equiv` against the trial RTL; setup +15.3 ps and hold +4.0 ps as the base (`runs/trial-4.rst`) | 4bfa4d4 on release-6's base, trial-4 |
+| Metal-only ECO of a trial change on the base (sign-off of the ECO build) | SIGNOFF PASS, base layers frozen, no cell added | SIGNOFF PASS, 30 checks beside the sign-off lock (lock and record included); frozen 6 of 6, cells added 0, removed 0, moved 0, resized 0, nets rerouted 31; `equiv` against the trial RTL; setup +15.3 ps and hold +4.0 ps as the base (`runs/trial-4.rst`) | 4bfa4d4 on release-6's base, trial-4 |
 
 Open items stand in `signoff/pending`. Each run is listed in `runs/index.rst`
 with its record. The SRAM timing and power rest on typical-only views, so the
@@ -143,7 +143,7 @@ release on the v1.3 interface, which the chip has already integrated.
 | `make signoff SIGNOFF_ARGS=--record` of the base, release-6 (two calls) and release-7 (one call, clean clone, empty build folder and `HOME`) | SIGNOFF PASS, 28 checks passed, in both; own checks all pass except the clock report, so make exits non-zero on that alone (`runs/release-6.rst`) |
 | `signoff run ... --release` (own `--out`, on clones of a019497 beside the sign-off lock, on release-6's build and on release-7's) | SIGNOFF PASS, 30 checks passed, lock, frozen and record included, on both (`runs/excerpts/release-6/release.txt`, `release7_release.txt`) |
 | Trial metal ECO on the v1.4 base (trial-3, not released) | not signed off: sign-off failed routing on one marker; the stage with its new routing check stopped after three mappings (`runs/trial-3.rst`) |
-| Trial metal ECO on the v1.4 base (trial-4, commit 4bfa4d4, not released): stage 1,463 s, views 361 s | SIGNOFF PASS, 28 checks passed, with `[frozen]` on the base (cells added 0, nets rerouted 31) and `equiv` against the trial RTL; the routing-check marker of trial-3 became a keep-out for a second route of the same mapping (`runs/trial-4.rst`) |
+| Trial metal ECO on the v1.4 base (trial-4, commit 4bfa4d4, not released): stage 1,463 s, views 361 s | SIGNOFF PASS, 28 checks passed with `--record`, then 30 without it beside the sign-off lock (lock and record included), with `[frozen]` on the base (cells added 0, nets rerouted 31) and `equiv` against the trial RTL; the routing-check marker of trial-3 became a keep-out for a second route of the same mapping; a second run of the stage gave the same database byte for byte; `make metal-eco-check-views` 0 misses (`runs/trial-4.rst`) |
 
 Open at 1.4:
 
