@@ -37,7 +37,7 @@ trial-2        bbdb87a   metal ECO       \-      \-     \-    \-        \-     \
 power-1        e4d47bc   clock tree      +1.5    0      +5.8  \-        \-     \-    power-1.rst
 release-6      a019497   sign-off        +15.3   0      +4.0  0         0      5631  release-6.rst
 release-7      a019497   sign-off        +15.3   0      +4.0  0         0      5631  release-6.rst
-drc-coverage-2 a019497   DRC, 10 seeds   \-      \-     \-    \-        0      \-    drc-coverage-2.rst
+drc-coverage-2 a019497   DRC, 16 seeds   \-      \-     \-    \-        0      \-    drc-coverage-2.rst
 trial-3        a1126ca   metal ECO       \-      \-     \-    \-        \-     \-    trial-3.rst
 trial-4        4bfa4d4   metal ECO       +15.3   0      +4.0  0         0      5631  trial-4.rst
 =============  ========  ==============  ======  =====  ====  ========  =====  ====  ===================

@@ -59,7 +59,7 @@ Figures are those of run release-6 (commit a019497), from its
 | Slew, capacitance and fanout, Liberty limits (sign-off) | none over | none over in either mode | a019497, release-6 |
 | Routing | no overflow, no violation | overflow 0 (14.98% usage), M2 to M7 only; 0 router violations | a019497, release-6 |
 | LVS (sign-off) | pass | 7 of 7 items pass | a019497, release-6 |
-| DRC (sign-off, kit deck on sampled windows) | no marker beyond a stock block's | 0 (98 of 486 windows); 0 on every draw of seeds 1 to 10, 273 windows in all (`runs/drc-coverage-2.rst`) | a019497, release-6 and drc-coverage-2 |
+| DRC (sign-off, kit deck on sampled windows) | no marker beyond a stock block's | 0 (98 of 486 windows); 0 on every draw of seeds 1 to 16, 314 windows in all (`runs/drc-coverage-2.rst`) | a019497, release-6 and drc-coverage-2 |
 | Supply pins of every cell on their net (sign-off grid) | all | all (7 of 7 items) | a019497, release-6 |
 | Static IR drop per rail (sign-off) | <= 3% | VDD 2.15%, VSS 2.62% | a019497, release-6 |
 | Power (sign-off, workload at TT) | <= 90.9 mW | 88.7 mW: SRAMs 69.4 (44.0 of it specified), clock 4.6, sequential 6.0, combinational 8.6 | a019497, release-6 |
@@ -161,9 +161,9 @@ Open at 1.4:
 - The power figures rest on the bench's one workload, in which the coder
   never stalls. The SRAM power is Liberty's and the specified figure per
   macro, so it is an estimate.
-- DRC: seeds 1 to 10 of run drc-coverage were drawn on this layout (seed 10
-  after the release was recorded), 273 of 486 windows with release-6's own
-  draw, and 213 windows were never drawn.
+- DRC: seeds 1 to 16 were drawn on this layout (seeds 10 to 16 after the
+  release was recorded), 314 of 486 windows with release-6's own draw, all
+  with 0 violations; 172 windows were never drawn.
 
 ## Release 1.3
 
