@@ -68,3 +68,15 @@ trial-bench: trial-sources
 		echo "$(TRIAL_TEST) on the release RTL: expected BENCH FAIL with '$(TRIAL_MISSING)', got '$$last'"; \
 		exit 1; \
 	fi
+
+# SIGN-OFF OF THE TRIAL
+# The trial RTL resynthesised, the metal-only ECO of the base with its views,
+# and sign-off of the result through signoff/gherla_epq_trial.toml, in one
+# call. The base's final database must be built first. The target fails
+# unless sign-off passes outright. SIGNOFF_ARGS as for make signoff.
+.PHONY: trial-signoff
+trial-signoff: trial-synth metal-eco-views
+	@status=0; \
+	signoff run signoff/gherla_epq_trial.toml $(SIGNOFF_ARGS) 2>&1 | tee $(TRIAL_BUILD)/logs/signoff.log; \
+	grep -q '^SIGNOFF PASS' $(TRIAL_BUILD)/logs/signoff.log || { echo "MISS trial signoff"; status=1; }; \
+	exit $$status

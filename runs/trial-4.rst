@@ -172,6 +172,21 @@ all three corners gave the flow's setup and hold within 0.5 ps in a session
 of their own, and each model's leakage matched its own OpenSTA session
 within 0.02% (``excerpts/trial-4/check_views.txt``).
 
+One call
+--------
+
+``make trial-signoff`` (added after this record's first version) runs the
+trial's sources and synthesis, the metal-only ECO and its views, and the
+trial's sign-off in one call, and fails unless sign-off passes outright. In
+release-6's checkout, where the trial's synthesis, ECO and views were up to
+date, ``make trial-signoff SIGNOFF_ARGS="-j 3" ECO_THREADS=3`` copied the
+sources again, rebuilt nothing and gave ``SIGNOFF PASS gherla_epq_trial: 29
+passed`` (record included, lock not applicable) in 4,233 s beside six DRC
+draws. The same target with ``SIGNOFF_ARGS="--only size ..."`` ended with
+``SIGNOFF PARTIAL``, printed ``MISS trial signoff`` and exited 2
+(``excerpts/trial-4/trial_signoff.txt``). It was not run from a clean build
+folder.
+
 Not done
 --------
 

@@ -354,6 +354,7 @@ GDS, LEF, netlist, DEF, SPEF by corner, Liberty and SDC by mode and corner), `ma
 `make spare-reach` (reach of the spare clusters and the spares against the
 floorplan), the metal-only ECO (`make metal-eco`, `make metal-eco-views`, `make metal-eco-check-views`,
 `make metal-eco-stop-test`, with `ECO_BASE`, `ECO_CHANGES` and `ECO_BUILD`),
+`make trial-signoff` (the trial's synthesis, ECO, views and sign-off in one call),
 the trial change's sources, synthesis and bench (`make trial-sources`,
 `make trial-synth`, `make trial-bench`)
 and the long bench runs outside CI (`make bench-wrap`, `make bench-stall-phase`,
