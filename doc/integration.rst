@@ -709,8 +709,10 @@ beat held. Software then restarts the loader:
 2. After a core reset, write ``CHANNELS`` and ``IRQ_ENABLE`` again, since
    both are cleared. Tables and weights live in the macros and survive.
 3. Write ``RESTART`` with ``OCTET`` set to the octet of the NPU's next tile,
-   and with ``DISCARD`` set if the NPU stopped in the middle of a tile. The
-   loader then drops the rest of that tile and counts it in ``DROP_COUNT``.
+   and with ``DISCARD`` set if a core reset caught the NPU in the middle of a
+   tile. The loader then drops the rest of that tile and counts it in
+   ``DROP_COUNT``. After a halt without a core reset, a beat kept at the halt
+   starts the next tile, so ``DISCARD`` is 0.
 
 Interrupt
 ---------

@@ -63,10 +63,12 @@ every port                         shift  4 ns     4 ns     its clock at 10 ns
 
 ``scan_en`` is held at 0 in func and at 1 in shift. ``core_rst_n`` and
 ``apb_rst_n`` are asynchronous, and their paths to the first stage of their
-synchronizers are bounded by a maximum delay of 0.909 ns. The ``npu_`` and
-``cdr_`` ports are driven from, and captured by, registers next to their
-edges, with no logic between the register and the pin. The margins that these
-budgets leave are derived in the design plan, section Timing budgets.
+synchronizers are bounded by a maximum delay of 0.909 ns. The ``npu_`` ports
+and the ``cdr_`` outputs are driven from, and captured by, registers next to
+their edges, with no logic between the register and the pin. ``cdr_ready``
+drives the enables of the output skid (design plan, section Timing budgets).
+The margins that these budgets leave are derived in the design plan, section
+Timing budgets.
 
 NPU stream
 ----------
@@ -88,12 +90,12 @@ Bits         Field
 
 Beats come position-major in raster order, group 0 then group 1, so beat
 ``i`` of a tile is position ``i >> 1`` of group ``i & 1``. A tile is 512 beats
-and ``npu_tlast`` marks the last. ``npu_tready`` is low in ``HALTED``, while
-both banks hold tiles, and from the closing edge of a core reset until the
-reset ends. While a ``STOP`` is pending, from the edge after the transfer of
-the tile's 511th beat until its 512th is transferred, ``npu_tready`` is high
-in at most every other cycle, so that no beat of the next tile is transferred
-behind the last one.
+and ``npu_tlast`` marks the last. ``npu_tready`` is low in ``HALTED``, in
+``RUN`` while both banks hold tiles, and from the closing edge of a core reset
+until the reset ends. While a ``STOP`` is pending, from the edge after the
+transfer of the tile's 511th beat until its 512th is transferred,
+``npu_tready`` is high in at most every other cycle, so that no beat of the
+next tile is transferred behind the last one.
 
 The stream pins are captured by registers with no logic in front of them, so
 the loader sees a beat one cycle after it is transferred. The loader enters
@@ -103,6 +105,10 @@ tile under a ``STOP`` that came too late for the rule above). One more beat
 can therefore be transferred at that edge. That beat is kept, and it is the
 first beat that the loader takes after ``RESTART``, so no beat of the stream
 is lost. No further beat is transferred in ``HALTED``.
+
+A first beat that finds both banks holding tiles waits until the engine frees
+one, and the loader sees it only then. An ``npu_tlast`` on such a beat
+therefore halts the loader at the edge after the bank is freed.
 
 Coder port
 ----------
@@ -148,8 +154,10 @@ low), and its access phase (``apb_penable`` high) lasts until the rising edge
 at which ``apb_pready`` is high. ``apb_prdata`` and ``apb_pslverr`` are valid
 at that edge. The handshake behind it has four phases:
 
-1. The completer raises its request and holds the address, data and
-   direction steady while the request is high.
+1. The completer raises its request at the ``apb_clk`` edge that samples the
+   setup phase, or at the first later edge at which it is out of reset and
+   sees the acknowledge low. It holds the address, data and direction steady
+   while the request is high.
 2. The core side sees the request through a two-flop synchronizer, performs
    the access once on its rising edge, and raises its acknowledge with the
    response held.
@@ -160,9 +168,10 @@ at that edge. The handshake behind it has four phases:
 The completer starts no new request until it has seen the acknowledge low.
 The number of wait states therefore depends on the phase of the two clocks,
 and it grows while the previous acknowledge is still high, while the core
-side is in reset and after an APB reset (see Resets). The testbench must
-accept any number of wait states. Without a reset, most of the time goes to
-the acknowledge's synchronizer, two or three ``apb_clk`` edges.
+side is in reset and after an APB reset (see Resets). Without a reset an
+access has at most seven wait states, and most of the time goes to the
+acknowledge's synchronizer, two or three ``apb_clk`` edges. Around a reset
+their number has no bound, so the testbench must accept any number there.
 
 An access ends with ``apb_pslverr`` when:
 
@@ -231,8 +240,9 @@ Unused bits read as 0 and are ignored on writes.
   ``ENGINE_BUSY`` is 1 while a loaded tile waits, or any slot of a tile is in
   the pipeline or the output skid. ``STOP_PENDING`` is 1 from an accepted
   ``STOP`` until the loader is in ``HALTED``. ``NEXT_OCTET`` is the octet of
-  the next tile that the loader will commit. After a core reset ``LOADER`` is
-  0 and the other fields are 0.
+  the next tile that the loader will commit. Only a commit, which counts it
+  up, and ``RESTART`` change it. A dropped tile and a ``CHANNELS`` write leave
+  it. After a core reset ``LOADER`` is 0 and the other fields are 0.
 
 ``EVENTS``
   Sticky. ``TILE_DONE`` is set when the beat with ``cdr_last`` is
@@ -248,8 +258,10 @@ Unused bits read as 0 and are ignored on writes.
   ``RESTART.DISCARD``.
 
 ``irq``
-  High while ``EVENTS & IRQ_ENABLE`` is not 0, through a two-flop
-  synchronizer and a register in the ``apb_clk`` domain.
+  High while ``EVENTS & IRQ_ENABLE`` is not 0, through a ``core_clk``
+  register, a two-flop synchronizer and an ``apb_clk`` register. It rises and
+  falls at the third or fourth ``apb_clk`` edge after the ``core_clk`` edge
+  that follows the change.
 
 Tables and weights
 ~~~~~~~~~~~~~~~~~~
@@ -380,15 +392,17 @@ Registers
 ``EVENTS`` clear racing an event
   An event reaches ``EVENTS`` one ``core_clk`` edge after the transfer of the
   beat with ``cdr_last`` (``TILE_DONE``), one edge after the loader enters
-  ``HALTED`` (``HALT``), and two edges or more after the transfer of the beat
-  that shows a framing error (``FRAME_ERR``). An event that reaches the
-  register at the edge at which the clear is performed, or later, leaves its
-  bit set. One that reached it earlier is cleared with it. Software reads
-  ``EVENTS`` and writes back the bits that it read as 1. An event of another
-  kind is then never lost, while a second event of a kind already read merges
-  with the first. ``irq`` falls at the third or fourth ``apb_clk`` edge after
-  the ``core_clk`` edge that follows the clear, so it can still be high just
-  after the write has ended.
+  ``HALTED`` (``HALT``), and two edges after the transfer of the beat that
+  shows a framing error (``FRAME_ERR``). For a beat that waited, ``FRAME_ERR``
+  arrives three edges after the ``RESTART`` that takes a kept beat is
+  performed, or two edges after the bank is freed (see NPU stream). An event
+  that reaches the register at the edge at which the clear is performed, or
+  later, leaves its bit set. One that reached it earlier is cleared with it.
+  Software reads ``EVENTS`` and writes back the bits that it read as 1. An
+  event of another kind is then never lost, while a second event of a kind
+  already read merges with the first. ``irq`` falls at the third or fourth
+  ``apb_clk`` edge after the ``core_clk`` edge that follows the clear, so it
+  can still be high just after the write has ended.
 
 ``TILE_COUNT`` or ``DROP_COUNT`` read while it counts
   ``TILE_COUNT`` changes at the edge at which ``TILE_DONE`` reaches
@@ -435,8 +449,8 @@ Registers
   A ``STOP`` that is pending, or is performed, when the loader halts for a
   framing error merges with that halt. The loader halts once, ``HALT`` is set
   once and ``STOP_PENDING`` reads 0 in ``HALTED``. A ``STOP`` during the
-  ``DISCARD`` that follows a missing ``npu_tlast`` changes nothing, because
-  that ``DISCARD`` ends in ``HALTED`` anyway.
+  ``DISCARD`` that follows a missing ``npu_tlast`` only sets ``STOP_PENDING``,
+  because that ``DISCARD`` ends in ``HALTED`` anyway.
 
 Table or weight access while the engine is busy
   The access ends with ``apb_pslverr`` and has no effect. The staging

@@ -230,7 +230,10 @@ Edge  Stage
 ====  ==============================================================
 
 The schedule takes 9 cycles against the limit of 11 from tile-buffer read to
-the coder port. Pass one uses the same stages with the context terms forced to
+the coder port. At the pins, a tile that finds the engine idle has its first
+beat on ``cdr_data`` at the 11th ``core_clk`` edge after the transfer of its
+512th beat (one edge to the loader, one to hand over the bank, nine through
+the pipeline). Pass one uses the same stages with the context terms forced to
 zero, so the latency does not depend on the pass. The anchor value leaves the
 quantizer at edge 6, and the word of both groups is written at edge 7 of the
 slot of group 1.
