@@ -14,6 +14,7 @@ include flow/checks.mk
 include flow/metal_eco.mk
 include eco/trial.mk
 include tests/power/power.mk
+include tests/reset_sweep/reset_sweep.mk
 
 test:
 	bash scripts/run_tests.sh

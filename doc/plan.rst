@@ -965,11 +965,29 @@ Run                                 Stimulus and checks                         
 The findings column names the design review findings that each run covers
 (Gherla-EPQ design review). The sign-off command repeats the runs on the
 synthesized and final netlists and measures coverage and mutants on them,
-against its own bars. A surviving mutant gets a better test. Two short
+against its own bars. A surviving mutant gets a better test. Short
 simulations of our own complete the plan:
 
 - a scan shift through every chain of the scan netlist,
-- a four-state Icarus run in which no control output is unknown after reset.
+- a four-state Icarus run in which no control output is unknown after reset,
+- the latency of every slot of a tile, from its tile-buffer read to its coder
+  beat (``make check-latency``),
+- a core reset at each ``core_clk`` edge of an APB access
+  (``make bench-reset-sweep``, ``tests/reset_sweep/epq_reset_sweep_tb.sv``).
+  For an ``IRQ_ENABLE`` write, a read of entry 0 of a table word and a write
+  of entry 3, which commits the word, ``core_rst_n`` falls at 32 successive
+  ``core_clk`` offsets from the setup phase, so that its closing edge meets
+  every phase of the handshake (Interface, Colliding requests, Core reset
+  during an APB access). An access that ends before ``core_rst_n`` rises
+  again must have its own response, and one that ends later must end with
+  ``apb_pslverr`` and ``apb_prdata`` 0. After each reset ``IRQ_ENABLE``,
+  ``TABLE_ADDR``, ``EVENTS`` and ``STATUS`` must read 0 and the table word
+  must hold what it held before. The bench runs in ``make test``, not in
+  sign-off, whose bench runs are those of the specification's testbench.
+  A core side that keeps its handshake state through a core reset (the
+  reset of ``epq_regfile``'s handshake state removed in a copy of the RTL)
+  passes all eleven runs above, and this bench fails on it
+  (``runs/reset-sweep.rst``).
 
 The mutation run on commit a1b58fe's RTL met its bars and left four survivors.
 We rebuilt each by hand and ran every bench run against it. None can be caught

@@ -47,6 +47,8 @@ make check-latency >"$LOGS/latency.log" 2>&1
 record latency $?
 make four-state >"$LOGS/four_state.log" 2>&1
 record four_state $?
+make bench-reset-sweep >"$LOGS/reset_sweep.log" 2>&1
+record reset_sweep $?
 
 # RTL BENCH AND MUTANTS, BESIDE THE FLOW
 signoff_step "$LOGS/function.log" run signoff/gherla_epq.toml --only lock,design,bench,coverage,mutants \

@@ -336,7 +336,8 @@ The test command is
     make test
 
 It runs the model's unit tests, the unit tests of the hand-off view rules
-(`tests/views`), the latency and four-state simulations,
+(`tests/views`), the latency and four-state simulations, the core reset
+sweep over an APB access (`make bench-reset-sweep`),
 `signoff run --only lock,design,bench,coverage,mutants` on the RTL, the flow
 through global placement (`make ci-flow`, which fails on an unconstrained
 endpoint, an unmatched constraint, an illegal macro or an unconnected supply),
