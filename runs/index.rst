@@ -40,6 +40,7 @@ release-7      a019497   sign-off        +15.3   0      +4.0  0         0      5
 drc-coverage-2 a019497   DRC, 16 seeds   \-      \-     \-    \-        0      \-    drc-coverage-2.rst
 trial-3        a1126ca   metal ECO       \-      \-     \-    \-        \-     \-    trial-3.rst
 trial-4        4bfa4d4   metal ECO       +15.3   0      +4.0  0         0      5631  trial-4.rst
+reset-sweep-1  96f441b   RTL bench       \-      \-     \-    \-        \-     \-    reset-sweep.rst
 =============  ========  ==============  ======  =====  ====  ========  =====  ====  ===================
 
 Runs 1 to 4 used RTL that was still changing and was not committed at the
@@ -56,7 +57,8 @@ with no router violation, and sign-off's LVS and DRC (98 of 486 windows) pass on
 The synthesis by unit and the lane decision are in ``synthesis.rst``.
 
 bench-wrap, stall-phase and halt-edges are bench runs on RTL outside CI,
-so they have no flow figures, and their records give the checks. The grid
+so they have no flow figures, and their records give the checks.
+reset-sweep-1 is a bench run on RTL that ``make test`` repeats in CI. The grid
 candidates were measured by sign-off's IR check on backend-3's routed block
 with only the grid replaced. cts-1 and eco-1 ran one stage on copies of
 backend-3's databases, and their slack figures are the flow's own (cts-1 at

@@ -77,6 +77,7 @@ Figures are those of run release-6 (commit a019497), from its
 | Bench, coverage, mutants, equivalence, gate-level simulation | pass | all pass (lines 99.1%, branches 99.1%, mutants 96.7%, control 85.0%) | a019497, release-6 |
 | Scan shift through every chain of the final netlist | pass | 8 chains (775 x5, 774 x2, 90); the spare flops on none | a019497, release-6, `make scan-sim` |
 | Control outputs known after reset (Icarus, four-state) | no X or Z | none; `ID` reads 0x45505101 | a019497, release-6, `make four-state` |
+| Core reset at each `core_clk` edge of an APB access (own bench) | own response if the access ends before `core_rst_n` rises, else `apb_pslverr` and `prdata` 0; registers as after a reset; table word unchanged | pass: an `IRQ_ENABLE` write, a table read and a committing table write at 32 offsets each, 18 own responses and 14 `apb_pslverr` each; fails on a handshake state kept through the reset (`runs/reset-sweep.rst`) | 96f441b, reset-sweep-1, `make bench-reset-sweep` |
 | Metal-only ECO of a trial change on the base (sign-off of the ECO build) | SIGNOFF PASS, base layers frozen, no cell added | SIGNOFF PASS, 30 checks beside the sign-off lock (lock and record included); frozen 6 of 6, cells added 0, removed 0, moved 0, resized 0, nets rerouted 31; `equiv` against the trial RTL; setup +15.3 ps and hold +4.0 ps as the base (`runs/trial-4.rst`) | 4bfa4d4 on release-6's base, trial-4 |
 
 Open items stand in `signoff/pending`. Each run is listed in `runs/index.rst`
